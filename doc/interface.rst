@@ -71,8 +71,9 @@ What each reset does alone:
   until the AXI4-Lite slave has ended the access that the reset caught. An
   access whose address was accepted before the reset, and whose response was
   not yet given, ends with SLVERR within 8 ``axil_aclk`` cycles after the
-  reset ends. A write caught so may or may not have taken effect, but the
-  reset clears it anyway. The pass-through is not affected.
+  reset ends. A write caught so is lost, because the reset clears whatever
+  it changed and it has no effect after the reset ends. The pass-through is
+  not affected. With ``test_mode`` high, ``axil_aclk`` follows ``clk``.
 
 ``axil_aresetn``
   Resets the AXI4-Lite slave only. The access in flight is abandoned with no
@@ -85,11 +86,16 @@ What each reset does alone:
   is low while the pass-through is in reset, and beats on ``rx_in_*`` are
   ignored then. The core domain is not affected.
 
-The packet engine, the scheduler and the encoders must be reset with
-``rst_n``, or must reload their state while the block's ready outputs are
-low. The engine reloads ``PKT_CREDITS`` (2) credits per carrier and the
-scheduler ``REGION_CREDITS`` (4) region credits per carrier. An encoder
-drops any codeword that it holds, in both directions.
+When ``rst_n`` and ``axil_aresetn`` overlap, the AXI4-Lite slave is reset
+and gives no response to the access in flight. Every clock must run while
+its reset is asserted.
+
+The packet engine and the scheduler must reload their credits while
+``pkt_tready`` and ``grant_tready`` are low: ``PKT_CREDITS`` (2) per carrier
+and ``REGION_CREDITS`` (4) per carrier. The encoders must be reset with
+``rst_n`` and drop every codeword that they hold, in both directions,
+because ``enc_in<k>_tready`` is low in normal operation too and cannot mark
+a reset.
 
 Top-level ports
 ---------------
@@ -257,7 +263,13 @@ A beat that arrives for a carrier with no credit is dropped and counted in
 the same cycle cancel, so the carrier's count is unchanged. The round trip
 from a beat leaving a carrier's buffer to the next beat arriving there is at
 most 12 cycles if the engine answers a credit in the cycle after it sees it,
-so 2 credits sustain one beat every 8 cycles for every carrier.
+so 2 credits sustain one beat every 6 cycles for every carrier, more than
+the carrier's own rate of one beat every 8 cycles.
+
+The engine must deliver each carrier's bytes at least at the payload rate of
+its current region (21.6 bits a cycle for 4096-QAM rate 9/10 at two lanes).
+Packets of at least 64 bytes always meet this. Smaller packets may not, and
+the carrier's frames can then stall.
 
 Inside a packet the engine must send the carrier's next beat within
 ``PAD_TIMEOUT`` cycles of the credit that allows it. The timeout pads
@@ -267,8 +279,11 @@ may cost symbols.
 A beat is malformed, and counted in ``MALFORMED``, when ``pkt_tkeep`` is not
 all ones on a beat without ``pkt_tlast``, or is not a nonzero run of ones from
 byte 0 on a beat with it. A malformed beat is still delivered. The carrier
-takes the packet's bytes from ``pkt_tuser`` and ``pkt_tlast``, not from
-``pkt_tkeep``.
+takes the packet's length from ``pkt_tuser`` and its last beat from
+``pkt_tlast``, not from ``pkt_tkeep``. If the length disagrees with the beats
+up to ``pkt_tlast``, or ``pkt_tuser`` changes inside a packet, the bytes of
+that packet in the codeword are undefined, but the carrier stays in step
+with the packets that follow.
 
 Grants and regions
 ------------------
@@ -348,7 +363,9 @@ in this order, rejects it on the first rule that it breaks, and counts it in
 
 An accepted grant moves the boundary on by its symbols, and to 0 if
 ``last`` is set. A rejected grant is discarded whole, its ``last`` flag too,
-so the frame then goes on with the carrier's next accepted grant. The block
+so the frame then goes on with the carrier's next accepted grant and ends
+only at an accepted grant with ``last`` set. To end such a frame, the
+scheduler sends a grant with ``last`` set that fits the rest of the frame. The block
 order rule looks at the carrier's last accepted region, across frames, and
 holds because the write of a normal block takes longer than the read of such
 a short block. ``grant_tready`` is low only in reset, so no carrier holds up
@@ -394,9 +411,10 @@ returns its region credit.
 When the carrier is between packets with its buffer empty for
 ``PAD_TIMEOUT`` cycles in a row, it pads the current codeword to its end,
 or sends a codeword of padding only if the current one is empty, and counts
-it in ``PADDED``. A ``PAD_TIMEOUT`` of 0 turns this off. The timeout bounds
-the wait, so the symbol port keeps its rate even when the engine has no
-packets for a region.
+it in ``PADDED``. A ``PAD_TIMEOUT`` of 0 turns this off, which is meant for test
+only, because a region that runs out of packets then never ends. The timeout
+bounds the wait, so the symbol port keeps its rate even when the engine has
+no packets for a region, as long as ``PAD_TIMEOUT`` is at most 128.
 
 Each codeword's K payload bits are scrambled by the sequence of
 1 + x^14 + x^15 from the state ``100101010000000`` (stage 1 to 15), restarted
@@ -410,7 +428,12 @@ Interleaving and mapping
 ------------------------
 
 The encoder returns each codeword as ceil(N / 64) words, coded bit
-``64j + b`` in bit ``63 - b`` of word ``j``; bits after N are ignored.
+``64j + b`` in bit ``63 - b`` of word ``j``; bits after N are ignored. It
+must take the payload words at the rate that they are offered, return the
+first coded word within 300 cycles of the last payload word, and leave at
+most 300 cycles of gaps inside a coded codeword while ``enc_in<k>_tready`` is
+high. The carrier counts the words of each codeword, and
+``enc_in<k>_tlast`` must be on the last of them.
 The carrier writes the block's N bits column by column into a row-column
 interleaver of C columns and R = N / C rows, so coded bit ``i`` lands in
 column ``i div R``, row ``i mod R``. Symbol ``r`` of the block is row ``r``,
@@ -463,8 +486,9 @@ The AXI4-Lite slave decodes ``axil_awaddr`` and ``axil_araddr`` bits 11:2.
 An access to an address outside the map below gets SLVERR, and a read there
 returns 0. A write to a read-only register is ignored with OKAY. A write
 updates the bytes of a read-write register whose ``axil_wstrb`` bit is set.
-A write with any strobe bit set clears a counter. Counters are 16 bits and
-stop at 65,535.
+A write with any strobe bit set clears a counter or ``REJECT_INFO``.
+Counters are 16 bits and stop at 65,535. The slave takes the address and the
+data of a write in the same cycle, so ``AWREADY`` and ``WREADY`` rise together.
 
 .. list-table:: Top registers
    :header-rows: 1

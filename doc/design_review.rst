@@ -1,0 +1,234 @@
+Focsani-DLFB design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, budgets across boundaries and
+corners, clocks, power and the design's own hazards. Each row below is a case
+that failed on the plan as first written, with the fix that the
+specification now carries and the test or run that must show that it holds.
+R10 to R15 came from a second pass over the plan. The bench runs are those of
+the top-level testbench. The status of each row follows the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 18 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Eight carriers at 4096-QAM rate 9/10 need 21.6 payload bits a cycle
+       each. If the shared packet stream waits on one carrier's ready, a
+       24-beat packet to a slow carrier holds every carrier at that
+       carrier's drain rate for about 460 cycles, and the stream delivers 26
+       of the 173 bits a cycle that the carriers need.
+     - serious
+     - Two packet credits per carrier, returned on ``pkt_credit``. The engine
+       interleaves beats by ``tdest`` and sends only against a credit, and
+       ``pkt_tready`` is low only in reset. A beat without a credit is
+       dropped and counted in ``NO_CREDIT[k]``.
+     - workload (one carrier at QPSK rate 1/4, seven at 4096-QAM, each at its
+       full symbol rate), errors (a beat without a credit)
+     - open
+   * - R2
+     - A link registered at both ends keeps delivering for two cycles after
+       the partition's two-beat buffer fills. While one carrier's
+       ``enc_out_tready`` is low, up to three beats arrive with no entry
+       free and are lost.
+     - serious
+     - The ``pkt_*`` and ``rgn_*`` links to the partitions run on credits,
+       and ``cfg_*`` has one access outstanding.
+     - stalls (``enc_out_tready`` held low in mid-packet, every beat checked)
+     - open
+   * - R3
+     - At two lanes a short 4096-QAM block is read in 675 cycles, but the
+       normal block after it needs 1,020 writes, so the mapper has no data
+       for about 345 cycles inside a frame.
+     - serious
+     - A normal block after a short one with C x ``LANES`` above 12 is
+       rejected (reason 4) and counted, and the rule is stated for the
+       scheduler.
+     - errors (the grant is rejected and counted), workload (mixed block
+       sequences keep the mapper fed)
+     - open
+   * - R4
+     - The last word of a short 4096-QAM column holds 6 rows, 3 cycles at two
+       lanes, while the next block's first words of 12 columns need 12 reads
+       and 2 cycles of latency. About 11 cycles are lost at every block
+       boundary.
+     - serious
+     - Each column has a staged word that takes word 0 of the next block as
+       soon as that block is written, so the lanes cross the boundary without
+       a gap.
+     - modulations (short and normal blocks back to back at 1024 and
+       4096-QAM, symbols valid in every cycle of a frame), workload (the
+       throughput figure)
+     - open
+   * - R5
+     - At two lanes a short 256-QAM block has 2,025 rows, so its last cycle
+       carries the next block's first symbol on lane 1, which can belong to
+       a region with another modulation and scale.
+     - serious
+     - Each lane carries its own block, modulation and scale.
+     - modulations (a one-block short 256-QAM region followed by another
+       modulation, checked symbol by symbol)
+     - open
+   * - R6
+     - The partitions leave reset two cycles after the top, so a frame
+       strobe in the first cycle after the reset reaches a partition's pin
+       register while it is still in reset, and that carrier misses the
+       frame.
+     - serious
+     - Every core unit at both levels takes the reset from a pipeline of
+       equal depth and leaves reset on the same edge. The minimum reset
+       length counts those stages.
+     - reset_alone (a strobe in the first cycle after ``rst_n``, every
+       carrier starts the frame), strobe
+     - open
+   * - R7
+     - A core reset during an AXI4-Lite read of a carrier register clears
+       the request, and RVALID never rises. The stopped ``axil_aclk`` also
+       hides a short ``axil_aresetn`` pulse given during the core reset.
+     - serious
+     - The ready outputs stay low while the core is in reset, the caught
+       access ends with SLVERR, and the minimum length of ``axil_aresetn``
+       is counted in running ``axil_aclk`` cycles.
+     - reset_alone (a core reset during a read and during a write, the
+       AXI4-Lite reset alone in mid-traffic, an access in the first cycle
+       after each), reset_min
+     - open
+   * - R8
+     - The partition estimate synthesizes to 19,000, 21,600 and 24,200
+       cells for one, two and three lanes. Compared with the 24,000 placed
+       cells of the target, it picks three lanes, which place at about
+       29,000 cells once the tree and repair are in, 21% over.
+     - serious
+     - The synthesized count is projected to placed cells with the growth
+       measured at the first placement, and ``LANES`` is set on the
+       projection and confirmed on the placed count.
+     - cell report after placement
+     - open
+   * - R9
+     - The block draws about 1.9 W/mm2. A top grid fed at one point per
+       bump, with bumps 50 um apart, dropped 2.7% at 1.6 W/mm2 on this kit,
+       which scales to about 3.3%, over the whole 3% per rail before the
+       partitions' own drop.
+     - serious
+     - The limit is split 2.5% to the top and 0.5% to each partition. Each
+       rail's bumps are at most 40 um apart, and each bump feeds several
+       points along the straps under its pad.
+     - sign-off ir at both levels, with the top fed at its bump positions
+     - open
+   * - R10
+     - ``rst_n`` alone during an AXI4-Lite read that has crossed the bridge.
+       The divider is held, so ``u_axil`` gets no edge during the reset.
+       After it, ``u_axil`` resumes in its old state and waits for a
+       response that the cleared core never sends, and the port hangs.
+     - serious
+     - The divider is held. A ``clk``-domain flag set by the core reset holds
+       ``AWREADY``, ``WREADY`` and ``ARREADY`` low until ``u_axil`` has seen
+       the reset, and the caught access ends with SLVERR within 8
+       ``axil_aclk`` cycles after the reset.
+     - reset_alone (a core reset during a read and a write, SLVERR, an
+       access in the first cycle after), reset_min (in each cycle of a
+       transfer between ``clk`` and ``axil_clk``), axil
+     - open
+   * - R11
+     - A frame gives carrier 0 more regions than its queue holds. If
+       ``grant_tready`` waits for the queue, the grants of carriers 1 to 7
+       wait behind it for as long as carrier 0 takes to finish a region,
+       27,000 cycles for ten normal 4096-QAM codewords at two lanes, and
+       those carriers reach their frame start without regions.
+     - serious
+     - Four region credits per carrier, returned on ``grant_credit``. A grant
+       without a credit is rejected (reason 1) and counted, and
+       ``grant_tready`` never waits for a carrier.
+     - errors (a grant without a credit is rejected and counted while
+       ``grant_tready`` stays high), workload
+     - open
+   * - R12
+     - Carrier 0 is granted a short 4096-QAM region, a normal one that the
+       block-order rule rejects, and another short one. The engine still
+       sends packets for all three. Packed in arrival order, the rejected
+       region's packets go to the wrong terminal. Matched by region, they
+       wait in the buffer for a region that never comes, and the carrier
+       stops.
+     - serious
+     - The grant and ``pkt_tuser`` carry a region tag. Packets of an ended or
+       rejected region are discarded and counted in ``DISCARDED`` with their
+       credits returned, and a packet with a later tag closes the current
+       region.
+     - errors (packets of a rejected region discarded and counted, a later
+       tag closing the region)
+     - open
+   * - R13
+     - A region of ten normal 4096-QAM codewords gets one 1,500-byte packet.
+       If the packer waits for more, no codeword is sent and the mapper runs
+       dry within about 5,400 cycles. If it pads whenever the buffer is
+       empty, ordinary gaps between credited beats close codewords early.
+     - serious
+     - Between packets, a codeword is padded after ``PAD_TIMEOUT`` empty
+       cycles in a row. Inside a packet the engine sends the next beat
+       within ``PAD_TIMEOUT`` cycles of its credit.
+     - stalls (gaps between and inside packets, padded codewords counted,
+       symbols valid through the frame)
+     - open
+   * - R14
+     - The engine has spent both credits of carrier 2 when ``rst_n`` clears
+       its buffer. An engine that is not reset never gets those credits
+       back, and an encoder that is not reset offers the rest of an old
+       codeword, which the carrier takes as the first block of new traffic
+       and pairs with the wrong region.
+     - serious
+     - The engine reloads its packet credits and the scheduler its region
+       credits while ``pkt_tready`` and ``grant_tready`` are low. The
+       encoders must be reset with ``rst_n``, an integration rule.
+     - reset_alone (the engine and scheduler models run on through a core
+       reset and reload their credits), reset_min
+     - open
+   * - R15
+     - In scan capture (``test_mode`` 1, ``scan_en`` 0) the AXI4-Lite flops
+       are clocked through the divider's bypass, earlier than in ``func`` by
+       the divider flop's clock-to-output. Data from ``u_axil`` to core
+       flops can then break hold, and neither ``func`` nor ``shift`` times
+       that clocking with ``scan_en`` at 0.
+     - serious
+     - A third timing mode, ``capture``, is checked for hold at the slow and
+       fast corners, and the flow repairs hold in it.
+     - the ``capture`` timing mode, hold at both corners
+     - open
+   * - M1
+     - The SRAM's clock-to-output was taken as 218 ps, its Liberty figure
+       without the 10% derate.
+     - minor
+     - 240 ps is used. The read path still has about 700 ps for the bank
+       multiplexer and wire.
+     - placed timing at the slow corner
+     - open
+   * - M2
+     - The top's estimate left out about 3,300 port buffers and the top-side
+       registers of ``rgn_*`` and ``cfg_*``. The partition's 15% for the
+       tree and repair left out hold repair on the 592 SRAM inputs and on
+       the shift paths.
+     - minor
+     - The top's estimate lists the port buffers and every unit, and the
+       partition allows 20% for the tree and repair.
+     - cell report after placement
+     - open
+   * - M3
+     - The kit's simulation model of the SRAM ORs each write into the old
+       word, so a reused half reads back as the OR of two blocks.
+     - minor
+     - The project's simulations use a corrected model of the macro.
+     - workload and modulations, which reuse both halves
+     - open
+   * - M4
+     - A register on ``scan_en`` at the partition's pin would itself be in a
+       chain and toggle SE during shift.
+     - minor
+     - ``scan_en`` and ``test_mode`` are not registered.
+     - the scan shift simulation through every chain at both levels
+     - open

@@ -1,0 +1,799 @@
+Focsani-DLFB specification
+==========================
+
+Focsani-DLFB builds the downlink frames of an eight-carrier microwave hub
+modem. Packets arrive from the packet engine on one 512-bit AXI4-Stream, and
+the scheduler's grants describe each carrier's next frame as a multicast
+region followed by per-terminal regions, each with its own modulation, code
+rate and scale. For each carrier the block packs the packets into codewords,
+sends them to the carrier's LDPC encoder, takes the coded bits back,
+interleaves them in SRAM and maps them Gray-coded to symbols, from QPSK to
+4096-QAM, at ``LANES`` symbols a cycle. It runs at 1.0 GHz at the slow corner
+(SS, 0.63 V, 100 C) of ASAP7.
+
+The ports, registers and the behaviour seen at them are given in the
+interface specification (Focsani-DLFB interface), which takes precedence
+where the two differ.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - placed cells (target)
+     - SRAM macros
+   * - top
+     - ``dlfb_top``
+     - 1
+     - 16,000 of its own
+     - none of its own
+   * - partition
+     - ``dlfb_carrier``
+     - 8 (``u_carrier0`` to ``u_carrier7``)
+     - 24,000 each
+     - 8 each
+
+The block totals about 208,000 placed cells and 64 SRAM macros. The
+partition is hardened once and placed eight times in the R0 orientation, so
+every copy shares one abstract and one set of timing views. It is
+instantiated without parameter overrides, and per-carrier settings reach it
+through its register port. Parameters live in ``dlfb_pkg``. The one that
+moves the size is ``LANES``, the number of mapper lanes per carrier (planned
+2, accepted 1 to 3), and the symbol rate per carrier is ``LANES`` GBd.
+
+Units
+-----
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - instance
+     - function
+   * - ``u_pkt_in``
+     - input register on ``pkt_*``, malformed-beat check, steering of each
+       beat by ``tdest`` over one broadcast bus with a valid per carrier, and
+       the credit check and count per carrier
+   * - ``u_grant``
+     - grant checks in the order of the interface specification, region
+       symbols, running boundary per carrier, region credits, and the
+       descriptor link to each carrier
+   * - ``u_axil``
+     - AXI4-Lite slave on ``axil_clk``, and on ``clk`` the top's registers
+       and counters and the bridge to the carriers' ``cfg_*`` ports
+   * - ``u_strobe``
+     - frame strobe register in the strip, fanned out to every carrier's
+       ``frame_start``
+   * - ``u_clkdiv``
+     - clock divider wrapper, with the ``test_mode`` bypass to ``clk``
+   * - ``u_rst_*``
+     - reset synchronizers, and the core reset pipeline
+   * - ``u_passthru``
+     - the receive path's three register stages on ``rx_clk``
+
+.. list-table:: Partition units
+   :header-rows: 1
+
+   * - instance
+     - function
+   * - ``u_ingress``
+     - buffer of two packet beats, one per packet credit
+   * - ``u_regions``
+     - queue of ``REGION_CREDITS`` (4) region descriptors
+   * - ``u_packer``
+     - tag compare, length headers, packing into codewords, padding and
+       ``PAD_TIMEOUT``, scrambling, and the 64-bit payload stream
+   * - ``u_ilv_wr``
+     - column alignment of the coded stream and whole-word writes into the
+       free half, with a metadata queue of 3 codewords
+   * - ``u_ilv_mem``
+     - eight ``dlfb_sram`` banks with their input registers
+   * - ``u_ilv_rd``
+     - read sequencer, column word queues with staged words, per-lane bit
+       gather, and frame control
+   * - ``u_mapper``
+     - ``LANES`` lanes of Gray decoding, level mapping and scaling
+   * - ``u_symbols``
+     - the symbol output registers
+   * - ``u_regs``
+     - the carrier registers behind ``cfg_*``
+
+SRAMs, clock gates, the divider and the synchronizers are instantiated only
+through the wrappers in ``rtl/common``. The top's registers and counters are
+in the ``clk`` domain, because the core reset must clear them, the AXI4-Lite
+reset must not, and their events last one ``clk`` cycle.
+
+Data flow
+---------
+
+A packet beat enters ``u_pkt_in``, which checks it against the carrier's
+packet credits and broadcasts it to all eight partitions with a valid for
+one. The partition's ``u_ingress`` holds it until ``u_packer`` takes it, and
+each beat that leaves returns one credit on ``pkt_credit``. The stream is
+shared by all carriers, so no carrier may hold it back. Flow control is by
+credits alone, and ``pkt_tready`` falls only in reset.
+
+A grant enters ``u_grant``, which checks it, computes the region's symbols
+(codewords x N / C), moves the carrier's boundary and sends an accepted
+region to the carrier's ``u_regions``. The symbol count of a region reaches
+4,095 x 32,400, so it is formed as a 28-bit product of ``codewords`` and a
+stored row count R = N / C, and the frame check is made at 28 bits. The
+region credit returns when the carrier has sent the region's last codeword to
+its encoder, or at once when the grant is rejected for any reason but a
+missing credit.
+
+``u_packer`` packs the packets of the current region into codewords by the
+rules of the interface specification, section Packing, and sends each
+codeword to the encoder as 64-bit words. It starts a codeword only when the
+metadata queue in ``u_ilv_wr`` has room, so at most three codewords are
+inside the encoder. The coded words come back on ``enc_in_*``, ``u_ilv_wr``
+aligns each column to a word and writes the free half, and ``u_ilv_rd``
+reads the other half and gathers each symbol's bits for ``u_mapper``.
+
+Every link between the top and a partition is registered at both ends, next
+to the pins. The packet and region links therefore carry credits, and
+``cfg_*`` has one access outstanding at a time.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - source
+     - period
+     - clocks
+   * - ``clk``
+     - port ``clk``
+     - 1.000 ns
+     - the core logic at both levels
+   * - ``axil_clk``
+     - ``u_clkdiv``, ``clk`` divided by 2
+     - 2.000 ns
+     - ``u_axil``
+   * - ``axil_aclk``
+     - output port ``axil_aclk``, ``axil_clk`` forwarded
+     - 2.000 ns
+     - reference for the AXI4-Lite port delays
+   * - ``rx_clk``
+     - port ``rx_clk``
+     - 1.250 ns
+     - the pass-through stages
+
+``axil_clk`` is a generated clock on the clock buffer after the divider
+flop, because a generated clock on the flop's own output stops the tree
+builder. Its rising edges fall on rising edges of ``clk``, so the two are
+timed together, and a path between them gets one ``clk`` period.
+``axil_aclk`` is a generated clock on the output port. ``rx_clk`` is
+asynchronous to both. No logic joins the pass-through to the rest of the
+design, so it needs no clock groups.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+     - checked
+   * - ``func``
+     - 0
+     - 0
+     - as above
+     - setup and hold at the slow and fast corners
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` and ``rx_clk`` at 10 ns, ``u_axil`` on ``clk``
+     - setup and hold at the slow and fast corners
+   * - ``capture``
+     - 0
+     - 1
+     - ``clk`` and ``rx_clk`` at 10 ns, ``u_axil`` on ``clk``
+     - hold at the slow and fast corners
+
+With ``test_mode`` at 1 the divider is bypassed, so ``u_axil`` and
+``axil_aclk`` run on ``clk``, and every clock gate is open. The ``capture``
+mode exists for the hold paths between the AXI4-Lite flops and the core
+flops. In ``func`` the ``axil_clk`` tree is balanced with the divider flop's
+clock-to-output included, but the bypass skips that flop, so in capture the
+AXI4-Lite flops are clocked earlier by that delay. ``shift`` cannot see this,
+because it holds ``scan_en`` at 1. The flow repairs hold in all three modes,
+and ``capture`` takes the periods and uncertainties of ``shift``. Setup in
+capture is met by the 10 ns period.
+
+Resets
+------
+
+What each reset does alone, its minimum length and the state of the ports
+during it are given in the interface specification, section Clocks and
+resets. The implementation is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - path to the logic
+   * - ``rst_n``
+     - ``clk``
+     - two synchronizer stages in the strip, a register for each partition
+       that drives its ``rst_n``, then the partition's pin register and one
+       more stage, five stages in all. The top's own units get a pipeline of
+       the same depth.
+   * - ``axil_aresetn``
+     - ``axil_clk``
+     - two synchronizer stages beside ``u_axil``
+   * - ``rx_rst_n``
+     - ``rx_clk``
+     - two synchronizer stages beside the first pass-through stage
+
+Every flop that needs a reset takes it synchronously, because the ASAP7 scan
+flops have no asynchronous reset. Only the first stage of a synchronizer
+sees a raw reset pin, and every clock must run during its reset. The core
+units of both levels leave reset on the same edge, so a transfer or a frame
+strobe in the first cycle after the reset is taken by all of them.
+
+The divider is held while the core domain is in reset, so ``axil_aclk``
+stops low and ``u_axil`` sees no edge during a core reset. A flag in the
+``clk`` domain is set by the core reset and holds ``AWREADY``, ``WREADY`` and
+``ARREADY`` low until ``u_axil`` has seen the reset. ``u_axil`` then ends the
+access that the reset caught with SLVERR, within the bound that the
+interface specification gives, and clears the flag. The ready outputs are
+therefore low at the first ``axil_aclk`` edge after the reset, although
+``u_axil`` itself had no clock during it. A write that the reset caught is
+dropped by ``u_axil`` and never reaches the core after the reset.
+
+After a core reset alone, the packet engine reloads its packet credits and
+the scheduler its region credits while ``pkt_tready`` and ``grant_tready``
+are low, and the encoders are reset with ``rst_n``. These are integration
+rules, stated in the integration notes (Focsani-DLFB integration, section
+Resets).
+
+Rates
+-----
+
+Inside a frame every lane carries one symbol a cycle, so a carrier sends
+``LANES`` symbols a cycle, 2 GBd at the planned two lanes. A frame is
+followed by a gap of at least 16 cycles before the next strobe can start one
+(the interface specification, section Frames). The gap is the only loss, so
+frames of 1,600 cycles or more keep the rate above 990 symbols per lane per
+1,000 cycles, the specification's goal for the sustained workload.
+
+Block read and write time
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mapper reads R = N / C rows of a block in R / ``LANES`` cycles. The
+writer takes at most one coded word a cycle and writes C x W whole words,
+with W = ceil(R / 64), so a normal block takes at least about 1,020 cycles to
+write and a short block at most 264.
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - C
+     - normal R
+     - normal words
+     - short R
+     - short words
+     - short read, cycles at 1, 2, 3 lanes
+   * - QPSK
+     - 2
+     - 32,400
+     - 1,014
+     - 8,100
+     - 254
+     - 8,100, 4,050, 2,700
+   * - 16-QAM
+     - 4
+     - 16,200
+     - 1,016
+     - 4,050
+     - 256
+     - 4,050, 2,025, 1,350
+   * - 64-QAM
+     - 6
+     - 10,800
+     - 1,014
+     - 2,700
+     - 258
+     - 2,700, 1,350, 900
+   * - 256-QAM
+     - 8
+     - 8,100
+     - 1,016
+     - 2,025
+     - 256
+     - 2,025, 1,013, 675
+   * - 1024-QAM
+     - 10
+     - 6,480
+     - 1,020
+     - 1,620
+     - 260
+     - 1,620, 810, 540
+   * - 4096-QAM
+     - 12
+     - 5,400
+     - 1,020
+     - 1,350
+     - 264
+     - 1,350, 675, 450
+
+A block is written into a half while the block ahead of it is read from the
+other, so its write must end within that block's read time, or the mapper
+runs dry inside a frame. The shortest read of a normal block is 1,800 cycles
+(4096-QAM at three lanes), and every short block is written in at most 264
+cycles against a read of at least 450, so only a normal block after a short
+one can break this. A short block is read in 16,200 / (C x ``LANES``)
+cycles, which is below 1,020 exactly when C x ``LANES`` is 16 or more. The
+block-order rule therefore rejects a normal block after a short one with
+C x ``LANES`` above 12 (reason 4 in the interface specification, section
+Grants and regions). At the tightest allowed case, C x ``LANES`` of 12, the
+short block is read in 1,350 cycles, which leaves 330 cycles for the staging
+reads and for gaps in the encoder's output.
+
+Packet credits
+~~~~~~~~~~~~~~
+
+The credit round trip, from a beat leaving a carrier's buffer to the next
+beat arriving there, is at most 12 cycles when the engine answers a credit in
+the next cycle (the interface specification, section Packet port). With two
+credits a carrier can take one beat every 6 cycles, 85 bits a cycle. The
+packer sends at most 64 bits a cycle to the encoder, one beat every 8 cycles,
+so the credits never limit the packer.
+
+The payload of 4096-QAM at rate 9/10 is 2 x 12 x 0.9 = 21.6 bits a cycle at
+two lanes and 32.4 at three. The packer's 64 bits a cycle is 3.0 and 2.0
+times that, and a normal codeword of 912 words is packed in well under the
+2,700 cycles (1,800 at three lanes) in which its block is read. The eight
+carriers together need 173 bits a cycle of the stream's 512 at two lanes, and
+259 at three.
+
+Each packet starts a new beat and carries a 2-byte header, so small packets
+use the credits poorly. A one-beat packet of L bytes fills L + 2 bytes of
+its region every 6 cycles at most. A 4096-QAM rate 9/10 region needs 2.7
+bytes a cycle at two lanes and 4.05 at three, so one-beat packets shorter
+than 15 bytes (23 at three lanes) cannot keep such a region at its symbol
+rate. The frame then stalls and the carrier counts it in ``MISSED``.
+
+Padding and region credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a region runs out of packets, each codeword takes ``PAD_TIMEOUT`` cycles
+of waiting and ceil(K / 64) cycles of sending, at most 255 + 228 = 483
+cycles for a short block at rate 9/10. That is within the 675-cycle read of a
+short 4096-QAM block at two lanes. A normal block at rate 9/10 takes at
+most 255 + 912 = 1,167 cycles against a read of at least 1,800. At two lanes
+any ``PAD_TIMEOUT`` therefore keeps the frame fed. At three lanes the
+short 4096-QAM block is read in 450 cycles, and values above about 220 would
+let an empty region stall the frame.
+
+A region holds at least one codeword, whose read takes at least 450 cycles.
+The round trip from a finished region to the next descriptor in the queue
+is a few tens of cycles, so the four region credits keep the packer supplied
+even with regions of one short codeword.
+
+Memories and the interleaver
+----------------------------
+
+Each partition has eight ``fakeram_256x64`` macros (256 words of 64 bits,
+16.72 x 42.0 um, single port, registered read, every pin on the west edge on
+M4). Banks 0 to 3 form half A and banks 4 to 7 half B, 1,024 words each.
+One half is written while the other is read, and blocks alternate between the
+halves from reset, A first. The writer starts a block only into a free half,
+and a half is freed once the last read of its block has been made.
+
+The interleaver has C columns and R rows. Column j starts on a word boundary
+and takes W = ceil(R / 64) words, and word w of column j, which holds rows
+64w to 64w + 63 with row 64w + b in bit b, is global word g = j x W + w. It is
+stored in bank g mod 4 of the half at address g div 4, so consecutive words
+of a column go to different banks. Rows from R up to 64W are written as 0,
+because the SRAM has no write mask and ``u_ilv_wr`` writes only whole words.
+The largest layout, 4096-QAM and 1024-QAM normal blocks, needs 1,020 of the
+half's 1,024 words.
+
+The mapper takes ``LANES`` rows a cycle, bit r mod 64 of each column's
+current word for row r. For each column ``u_ilv_rd`` holds the current word,
+the next word and a staged word, 3 x 12 x 64 flops. A full word lasts
+64 / ``LANES`` cycles (21 at three lanes), and refilling the next word of all
+12 columns takes 12 reads, so one read a cycle is enough inside a block. At
+a block boundary this fails. The last word of a column can hold as few as 6
+rows (a short 4096-QAM block, 3 cycles at two lanes), far less than the 12
+reads and 2 cycles of latency that the next block's first words need. Word 0
+of every column of the next block is therefore read into the staged words as
+soon as that block has been written, and a block can be read from the cycle
+after its last write. The lanes then cross the boundary without a gap, and since a
+boundary can fall between two lanes of one cycle (a short 256-QAM block has
+2,025 rows), each lane carries its own block, modulation and scale.
+
+A read started in cycle t has its data in cycle t + 2. The macro's
+clock-to-output is 240 ps (218 ps in its Liberty plus the 10% derate), and
+only the bank multiplexer and wire follow it before the column word flops,
+about 700 ps at the slow corner. The gather starts from those flops. Each
+bank has its own input registers (74 bits of ``ce``, ``we``, address and data)
+next to its pins, because the macro inputs need about 58 ps of hold at every
+corner (50 ps in its Liberty plus uncertainty), which the hold repair then
+builds on a short local path. The kit's simulation model ORs each write into
+the old word, so the project's simulations use a corrected model.
+
+Floorplan
+---------
+
+::
+
+     north pins: pkt, grant, axil, frame_strobe, clk, rst_n, scan
+    +--------------------------------------------------------------+
+    | strip: u_pkt_in  u_grant  u_axil  u_strobe  port buffers      |
+    |  [carrier 0] | [carrier 2] | [carrier 4] | [carrier 6]        |
+    |== mid channel: u_passthru stages at W/4, W/2 and 3W/4 ========|
+    |  [carrier 1] | [carrier 3] | [carrier 5] | [carrier 7]        |
+    +--------------------------------------------------------------+
+     south pins: groups of carriers 0 to 7, west to east
+     west: rx_clk, rx_rst_n, rx_in        east: rx_out
+
+The die is a 3:2 rectangle of about 520 x 347 um (180,440 um2). The eight
+partitions stand in two rows of four, each about 120 x 153 um. Column j holds
+carrier 2j in the north row and carrier 2j + 1 in the south row, so both
+carrier groups of a column lie directly below it on the south edge, in
+carrier order. The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - from west or south
+     - total
+   * - width
+     - margin 5, four partitions of 120 with three channels of 10, margin 5
+     - 520 um
+   * - height
+     - margin 5, south row 153, mid channel 10, north row 153, strip 26
+     - 347 um
+
+Channels are 10 um wide and never wider than 12 um. The west, east and south
+margins of 5 um hold port buffers. The strip along the north edge holds all
+top logic but the pass-through. At about 16,000 cells of about 0.16 um2 it
+is about one fifth full, which leaves room for the buffers of the 512-bit
+broadcast bus. The three pass-through stages sit in the mid channel at
+W/4, W/2 and 3W/4 (130, 260 and 390 um), which are the points where it
+crosses the three column channels, so each stage has a cross-shaped area of
+channel for its 514 flops, repair and ``rx_clk`` buffers.
+
+.. list-table:: Top pins, ``LANES`` = 2
+   :header-rows: 1
+
+   * - edge
+     - groups
+     - pins
+     - layer
+   * - north
+     - ``pkt_*`` (610), ``grant_*`` (74), ``axil_*`` (114), ``frame_strobe``,
+       ``clk``, ``rst_n``, scan (22)
+     - 823
+     - M7
+   * - south
+     - eight carrier groups of ``enc_out`` (72), ``enc_in`` (67) and ``sym``
+       (51), carriers 0 to 7 west to east
+     - 1,520
+     - M7
+   * - west
+     - ``rx_clk``, ``rx_rst_n``, ``rx_in_*``
+     - 516
+     - M6
+   * - east
+     - ``rx_out_*``
+     - 514
+     - M6
+
+The south edge carries a pin every 0.34 um, one every five M7 tracks. A
+third lane adds 25 pins to each carrier group (1,720 in all).
+
+Inside a partition the packer, ingress and registers sit in the north band
+next to the top-facing pins. The eight SRAMs stand in R0 in two rows of four
+in the middle, half A (banks 0 to 3, west to east) above half B (banks 4 to
+7). Each macro has a channel of about 8 um along its west pin edge, which
+holds its 74 input registers, their hold buffers and the first level of the
+read multiplexer. Four macros and their channels take 99 um of the 120 um
+width, and the two rows 84 um of the height. The column word queues, the
+gather, the mapper lanes and the south port registers sit in the south band
+next to the south pins. The SRAMs block M1 to M4 only, so the packer's 64-bit
+stream to ``enc_out_*`` crosses the array on M5.
+
+.. list-table:: Partition pins, ``LANES`` = 2
+   :header-rows: 1
+
+   * - edge
+     - groups
+     - pins
+   * - north
+     - ``clk``, ``rst_n``, ``frame_start``, ``pkt_*`` (535), ``rgn_*`` (39),
+       ``cfg_*`` (74), scan (18)
+     - 669
+   * - south
+     - ``enc_out_*`` (72), ``enc_in_*`` (67), ``sym_*`` (51)
+     - 190
+
+The partition's pins are on M5. The north edge carries a pin every 0.18 um,
+so its pins take every third M5 track over about 96 um, between the M5
+straps.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - partition
+     - top
+   * - M1, M2
+     - signals, M1 and M2 rails
+     - signals in the strip, channels and margins
+   * - M3, M4
+     - signals, blocked over the SRAMs
+     - signals in the strip, channels and margins
+   * - M5
+     - signals, straps, macro grid, pins
+     - signals in the strip, channels and margins
+   * - M6
+     - not used
+     - east-west wiring and the pass-through, also over the partitions
+   * - M7
+     - not used
+     - north-south wiring, also over the partitions
+   * - M8, M9
+     - not used
+     - power mesh only
+
+A partition owns M1 to M5 under its outline, power included. The top routes
+over a partition on M6 and M7 only, without buffers, and places its buffers
+in the strip, the channels and the margins. Signals from the strip to the
+south row cross the north row on M7, and the carrier groups of the north row
+cross the south row on M7. A column is 120 um wide, about 1,875 M7 tracks,
+which holds the roughly 660 link signals of a south-row partition and the 190
+carrier-group signals of a north-row one with room for the straps' vias. The
+514 pass-through wires take about 33 um of M6 at its 64 nm pitch.
+
+Timing plan
+-----------
+
+Setup uncertainty is 3% of each period (30, 60, 37.5 ps, and 300 ps in the
+10 ns test modes) and hold uncertainty is 8 ps. Timing uses 5% OCV on cells
+and nets, early and late, and 10% on the SRAMs, whose Liberty is typical
+only. SLVT cells are at most 25% of the cells at each level. Long paths are
+cut in the RTL before the flow is tuned, with about 12 to 15 gate levels
+between flops.
+
+Port budgets count from the mean clock arrival at the registers. A path
+through a top pin then has the period, less the budget outside and the setup
+uncertainty.
+
+.. list-table:: Top paths at the slow corner
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - ``pkt_*`` pin to the first flop in the strip, or back
+     - 1000 - 400 - 30 = 570 ps
+   * - ``grant_*`` and ``frame_strobe`` pin to the strip, or back
+     - 1000 - 500 - 30 = 470 ps
+   * - ``axil_*`` pin to ``u_axil``, or back, against ``axil_aclk``
+     - 2000 - 1000 - 60 = 940 ps
+   * - partition flop to an ``enc_out<k>_*`` pin, or ``tready`` back
+     - 1000 - 400 - 30 = 570 ps
+   * - ``enc_in<k>_*`` pin to the partition flop, or ``tready`` back
+     - 1000 - 450 - 30 = 520 ps
+   * - partition flop to a ``sym<k>_*`` pin (about 180 um of M7 from the
+       north row)
+     - 1000 - 450 - 30 = 520 ps
+   * - ``rx_in_*`` pin to the first stage (about 130 um), last stage to
+       ``rx_out_*``
+     - 1250 - 550 - 37.5 = 662.5 ps
+   * - pass-through stage to stage (about 130 um)
+     - 1250 - 37.5 = 1212.5 ps
+   * - top flop to partition flop, or back (up to about 350 um)
+     - 1000 - 30 = 970 ps, about 250 ps used
+
+The top-to-partition estimate is a clock-to-output of about 60 ps, four
+buffered segments of about 90 um of M7 at about 35 ps each, and about 50 ps
+from the partition pin to its register with setup. The rest of the 970 ps
+covers the skew between the top's tree and the partitions' own trees. The
+top's ``clk`` tree is balanced against the partitions' insertion delay as
+their views give it.
+
+The partitions are signed off on their own, with one budget on every port.
+A partition keeps 150 ps for its side of a port, which covers the port
+flop's clock-to-output or setup, its port buffer, and the port flop's offset
+from the mean clock arrival (at most 30 ps). Every partition port therefore
+has 1000 - 30 - 150 = 820 ps outside, with a minimum of 0, in every mode.
+The top's share of each path follows.
+
+.. list-table:: Top's share of the paths through a partition port
+   :header-rows: 1
+
+   * - path
+     - top's share
+     - estimate used
+   * - link between a top flop and a partition pin
+     - 820 ps
+     - about 200 ps
+   * - partition pin to an ``enc_out<k>_*`` pin, or ``tready`` back
+     - 570 - 150 = 420 ps
+     - about 120 ps
+   * - ``enc_in<k>_*`` pin to the partition pin, or ``tready`` back
+     - 520 - 150 = 370 ps
+     - about 120 ps
+   * - partition pin to a ``sym<k>_*`` pin
+     - 520 - 150 = 370 ps
+     - about 120 ps
+
+A carrier group's estimate is a buffer in the mid channel, the unbuffered M7
+wire across the south row (153 um, about 1.9 kohm and 22 fF, about 20 ps)
+and the port buffer at the south edge.
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF at both
+levels. ``scan_en`` and ``test_mode`` are held by case analysis in every
+mode.
+
+The frame strobe is registered in the strip (cycle 1), at the partition's
+pin (cycle 2) and in ``u_ilv_rd`` (cycle 3), the same number of stages for
+every carrier, so it reaches every mapper within four core cycles. The
+first symbol then leaves the partition's output registers in cycle
+``SOF_LATENCY``.
+
+The flag that holds the AXI4-Lite ready outputs low is a ``clk`` flop that
+drives ``axil_*`` outputs timed against ``axil_aclk``. Launched on a ``clk``
+edge between two ``axil_clk`` edges, it would have 1 ns less the 1.0 ns
+output budget, which is nothing. The flag therefore changes only on the
+``clk`` edges at which ``axil_clk`` rises, and its paths to those ports carry
+a two-cycle multicycle exception with that reason beside it.
+
+Stage margins
+-------------
+
+Each flow stage (placement, clock tree and global route) carries a setup
+margin, the amount by which its estimated worst slack must exceed 0 for the
+routed and extracted design to close. The margins are derived from the
+correlation runs at both levels, from the difference between each stage's
+worst slack and sign-off's, and must keep the post-CTS and post-global-route
+worst setup slack within 25 ps of sign-off's. They have not been measured yet.
+
+The per-layer R and C that placement and the clock tree estimate are fitted
+against OpenRCX on the routed partition, to within 5% of the extracted
+capacitance overall and 10% per layer, and are carried unchanged to the top.
+The fit has not been made yet. Until then the flow uses the kit's per-layer
+values.
+
+Power
+-----
+
+.. list-table:: Power estimate
+   :header-rows: 1
+
+   * - part
+     - power
+   * - eight SRAMs of a partition, 3 mW each
+     - 24 mW
+   * - a partition's logic and clock
+     - 16 mW
+   * - a partition
+     - 40 mW
+   * - eight partitions
+     - 320 mW
+   * - the top's own logic, clock and pass-through
+     - 30 mW
+   * - the block
+     - 350 mW, about 1.9 W/mm2
+
+The 3 mW per SRAM is the specification's figure for IR analysis. The static
+drop limit of 3% per rail is shared between the levels, because their drops
+add. The top's grid, from the bumps to the partitions' pins, gets 2.5%, and
+each partition, from its pins to its cells, gets 0.5%. At the typical corner
+(0.7 V), at which the drop is judged, these are 17.5 mV and 3.5 mV.
+
+A grid fed at one point per bump, with each rail's bumps 50 um apart, dropped
+2.7% at 1.6 W/mm2 on this kit. Scaled to 1.9 W/mm2 that is about 3.3%. The
+drop of such a grid grows about with the square of the bump pitch, so each
+rail's bumps are at most 40 um apart, which gives about 2.1%, and each bump
+feeds the mesh at several points along the straps under its pad, which
+lowers it further. At 40 um the die holds 13 x 9 bump positions per rail.
+They are named as the feed points in the top's sign-off configuration.
+
+The top's mesh runs on M8 and M9 and reaches the partitions' M5 straps
+through via stacks at every crossing. A partition has M1 and M2 rails, M5
+straps, and a macro grid that joins the SRAMs' M4 supply pins from M5. A
+partition's own drop is expected near 0.2%.
+
+Test
+----
+
+Scan is full. Every flop is a scan flop, swapped in by the project's own odb
+script, because ``scan_replace`` crashes on ASAP7, and the chains are
+stitched by location. The ASAP7 scan flops have only a QN output, so the
+chains invert. A chain never mixes ``clk`` and ``rx_clk``, so no lockup
+latches are needed, and in test mode the AXI4-Lite flops run on ``clk`` and
+join the ``clk`` chains. No chain ends on the first stage of a synchronizer.
+
+A partition has eight chains of about 560 flops on ``clk``, with its own
+``scan_in`` and ``scan_out`` ports. The top has ten chains. Chains 0 to 7
+run on ``clk``, and chain i passes through chain i of every partition, in
+carrier order, and a share of the top's own ``clk`` flops. Chains 8 and 9
+run on ``rx_clk`` through the pass-through stages. Shift runs at 100 MHz.
+
+Clock gates are ``ICGx1`` cells behind ``dlfb_clkgate``, with SE driven by
+``test_mode``, on wide registers that load rarely: the ingress entries, the
+column word queues and others where it pays. ``scan_en`` and ``test_mode``
+are not registered at the partition's pins, because a flop on ``scan_en``
+would be in a chain itself and toggle SE during shift.
+
+Sizing
+------
+
+.. list-table:: Partition estimate, ``LANES`` = 2
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ``u_ingress``
+     - 2,300
+   * - ``u_packer`` and ``u_regions``
+     - 5,000
+   * - ``u_ilv_wr`` and ``u_ilv_mem``
+     - 2,800
+   * - ``u_ilv_rd`` word queues, staging and refill
+     - 3,800
+   * - gather and ``u_mapper``, per lane
+     - 2,600
+   * - ``u_symbols``, ``u_regs`` and the encoder ports
+     - 2,500
+   * - clock tree, SRAM and scan hold repair, about 20%
+     - 4,300
+
+Hold repair is a large share, because each of the 592 SRAM inputs needs
+about two delay cells and scan adds hold buffers on the shift paths. A lane
+moves the partition by about 3,100 cells once repair is counted.
+
+.. list-table:: Top estimate
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ``u_pkt_in``
+     - 1,500
+   * - broadcast buffers
+     - 2,500
+   * - ``u_grant`` and its descriptor links
+     - 1,800
+   * - ``u_axil`` and the register bridge
+     - 3,000
+   * - ``u_strobe``, ``u_clkdiv``, synchronizers and the reset pipeline
+     - 300
+   * - ``u_passthru`` with its tree and hold repair
+     - 2,500
+   * - port buffers
+     - 3,300
+   * - clock tree and repair
+     - 1,500
+
+The top's estimate adds up to 16,400 cells. The partition's adds up to
+21,600 cells before the tree and repair and 25,900 after, about 8% over the
+target of 24,000 at two lanes. With the same estimate one lane would give
+22,800 and three lanes 29,000.
+
+The sizes are targets for placed cells, and synthesis gives fewer, so
+``LANES`` is chosen on measured counts. The partition is counted per unit at
+the first synthesis, which also gives the cells of one lane. Its growth from
+synthesis to placement is measured at the first placement. The placed count
+for one, two and three lanes is projected as that growth times the
+synthesized count, and ``LANES`` is set to the value whose projection lies
+nearest 24,000. The placed count of the chosen design then confirms it. The
+partition outline is sized from the same first synthesis. At 52%
+utilization (standard cells, taps and macros over the core), 120 x 153 um
+holds 9,550 um2, of which the eight macros take 5,620 um2, which leaves about
+3,930 um2, an average of 0.16 um2 for each of 24,000 cells.
