@@ -278,7 +278,8 @@ may cost symbols.
 
 A beat is malformed, and counted in ``MALFORMED``, when ``pkt_tkeep`` is not
 all ones on a beat without ``pkt_tlast``, or is not a nonzero run of ones from
-byte 0 on a beat with it. A malformed beat is still delivered. The carrier
+byte 0 on a beat with it. A malformed beat is still delivered, and a beat
+dropped for want of a credit is still checked. The carrier
 takes the packet's length from ``pkt_tuser`` and its last beat from
 ``pkt_tlast``, not from ``pkt_tkeep``. If the length disagrees with the beats
 up to ``pkt_tlast``, or ``pkt_tuser`` changes inside a packet, the bytes of
@@ -607,7 +608,10 @@ Where requests meet
    * - two accesses to one register
      - done in the order that the slave accepts them, one at a time
    * - a write to ``FRAME_LEN[k]`` and a grant for carrier ``k``
-     - a grant checked in the cycle that the write lands uses the old value
+     - a grant taken at the port up to 2 cycles after the write lands in
+       the core domain may use the old value, and later ones use the new
+   * - ``REJECT_INFO`` cleared and a grant rejected in one cycle
+     - the rejection is recorded
    * - a counter cleared and incremented in one cycle
      - the counter reads 1
    * - a write to ``PAD_TIMEOUT`` while a timeout runs
@@ -646,7 +650,8 @@ registered inside the partition next to its pin.
    * - ``frame_start``
      - 1
      - in
-     - the frame strobe, 1 cycle from the top's strip register
+     - the frame strobe from the top's strip register, so that the
+       partition's pin flop holds it in cycle 2
    * - ``pkt_valid``, ``pkt_data``, ``pkt_last``, ``pkt_user``
      - 1, 512, 1, 20
      - in
@@ -671,7 +676,8 @@ registered inside the partition next to its pin.
    * - ``cfg_ack``, ``cfg_rdata``
      - 1, 32
      - out
-     - access done, with read data
+     - access done, with read data; ``cfg_req`` is a one-cycle pulse for
+       each access and ``cfg_ack`` answers it once
    * - ``scan_in``, ``scan_out``
      - 8, 8
      - in, out
