@@ -1,0 +1,46 @@
+# Focsani-DLFB build
+
+SHELL := /bin/bash
+THREADS ?= 4
+SIGNOFF ?= signoff
+
+.PHONY: all ci function early-carrier early-top check-floorplan check-floorplan-fault signoff clean
+
+all: carrier-place top-synth
+
+# Flow stages of both levels
+include flow/flow.mk
+
+# Function checks on the RTL
+function:
+	$(SIGNOFF) run signoff/dlfb_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/function
+
+# Constraints and taps before routing
+early-carrier: carrier-place
+	$(SIGNOFF) run signoff/dlfb_carrier.toml -j $(THREADS) --early $(CARRIER_PLACED_ODB) --out build/signoff/early_carrier
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/dlfb_top.toml -j $(THREADS) --early $(TOP_SYNTH_NETLIST) --out build/signoff/early_top
+
+# Floorplan and scan targets on the placed partition
+CARRIER_PLACED_ODB = build/carrier/results/asap7/dlfb_carrier/base/3_place.odb
+
+check-floorplan: carrier-place
+	CHECK_DB=$(CARRIER_PLACED_ODB) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The floorplan check must reject a placed partition with planted faults
+check-floorplan-fault: carrier-place
+	@mkdir -p build/check
+	CHECK_DB=$(CARRIER_PLACED_ODB) FAULT_DB=build/check/fault.odb \
+	  openroad -exit -no_init scripts/plant_floorplan_fault.tcl
+	@if CHECK_DB=build/check/fault.odb openroad -exit -no_init scripts/check_floorplan.tcl; then \
+	  echo "check-floorplan-fault: the check passed a faulty floorplan"; exit 1; \
+	else \
+	  echo "check-floorplan-fault: the check rejected the faulty floorplan, as it must"; \
+	fi
+
+# Everything that runs on each landing
+ci: function early-carrier early-top check-floorplan check-floorplan-fault
+
+clean:
+	rm -rf build/*

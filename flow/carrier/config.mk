@@ -1,0 +1,58 @@
+# Carrier partition flow settings
+
+# Design
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export DESIGN_NAME = dlfb_carrier
+export DESIGN_NICKNAME = dlfb_carrier
+export DESIGN_LEVEL = carrier
+export PLATFORM = asap7
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform
+export NUM_CORES = 4
+
+# Sources
+RTL_FILES ?= $(PROJECT_ROOT)/rtl/dlfb_pkg.sv \
+             $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+             $(sort $(wildcard $(PROJECT_ROOT)/rtl/carrier/*.sv))
+export VERILOG_FILES = $(RTL_FILES)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Constraints, in the flow's own mode with scan_en and test_mode free
+export SDC_FILE = $(PROJECT_ROOT)/flow/carrier/dlfb_carrier.sdc
+export DESIGN_SDC = $(SDC_FILE)
+export SIGNOFF_MODE = flow
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/carrier/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export CARRIER_UTILIZATION = 52
+# Height over width of the planned partition, 153 by 120 um
+export CARRIER_ASPECT_RATIO = 1.275
+export CORE_MARGIN = 1.08
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/carrier/floorplan.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(PROJECT_ROOT)/flow/carrier/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/common/check_design.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = clk 8
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/check_design.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/check_design.tcl

@@ -1,0 +1,125 @@
+# Partition floorplan
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+puts [format "floorplan: core %.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $core_y1]
+
+# Find the interleaver SRAMs by master and number them by bank
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  if {![regexp {u_bank\[?([0-9]+)\]?} [$inst getName] -> bank]} {
+    error "floorplan: SRAM [$inst getName] has no bank number in its name"
+  }
+  dict set banks $bank $inst
+}
+if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
+  error "floorplan: expected SRAM banks 0 to 7, found [lsort [dict keys $banks]]"
+}
+set master [[dict get $banks 0] getMaster]
+set sram_width [ord::dbu_to_microns [$master getWidth]]
+set sram_height [ord::dbu_to_microns [$master getHeight]]
+
+# Array geometry: four columns, each an 8 um channel west of its SRAMs
+set channel 8.0
+set row_gap 2.16
+set pitch [expr {$channel + $sram_width}]
+set array_width [expr {4 * $pitch}]
+set array_height [expr {2 * $sram_height + $row_gap}]
+
+if {$array_width > $core_x1 - $core_x0 || $array_height > $core_y1 - $core_y0} {
+  error [format "floorplan: the SRAM array (%.1f by %.1f um) does not fit the core" $array_width $array_height]
+}
+
+# Centre the array, with x on the site and M5 grids and y on rows and M4 tracks
+set array_x0 [expr {round(($core_x0 + $core_x1 - $array_width) / 2 / 0.432) * 0.432}]
+set array_y0 [expr {round(($core_y0 + $core_y1 - $array_height) / 2 / 2.16) * 2.16}]
+
+# Place half B (banks 4 to 7) below half A (banks 0 to 3), pins facing west
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$array_x0 + $column * $pitch + $channel}]
+  set lower [dict get $banks [expr {$column + 4}]]
+  set upper [dict get $banks $column]
+  place_macro -macro_name [$lower getName] -location [list $x $array_y0] -orientation R0 -exact
+  place_macro -macro_name [$upper getName] -location [list $x [expr {$array_y0 + $sram_height + $row_gap}]] \
+    -orientation R0 -exact
+  $lower setPlacementStatus LOCKED
+  $upper setPlacementStatus LOCKED
+  puts [format "floorplan: banks %d and %d at x %.3f" $column [expr {$column + 4}] $x]
+}
+
+# Pins: links to the top and scan on the north edge, carrier ports on the south edge
+set north {}
+set south {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  switch -glob -- $name {
+    clk - rst_n - frame_start - pkt_* - rgn_* - cfg_* - scan_* - test_mode {
+      lappend north $name
+    }
+    enc_out_* - enc_in_* - sym_* {
+      lappend south $name
+    }
+    default {
+      error "floorplan: port $name has no edge"
+    }
+  }
+}
+set_io_pin_constraint -pin_names $north -region top:*
+set_io_pin_constraint -pin_names $south -region bottom:*
+puts "floorplan: [llength $north] pins north, [llength $south] pins south"
+
+# Find the flop behind a pin's net, through at most two buffers or inverters
+proc port_flop {net direction depth} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set io [$iterm getIoType]
+    if {($direction eq "INPUT" && $io ne "INPUT") || ($direction eq "OUTPUT" && $io ne "OUTPUT")} continue
+    if {[string match SDFH* $master]} {
+      if {[[$iterm getMTerm] getName] in {D QN}} {
+        return $inst
+      }
+      continue
+    }
+    if {$depth > 0 && [regexp {^(BUF|INV)} $master]} {
+      set pin [expr {$direction eq "INPUT" ? "Y" : "A"}]
+      set next [[$inst findITerm $pin] getNet]
+      if {$next ne "NULL"} {
+        set found [port_flop $next $direction [expr {$depth - 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Keep each edge's port flops in a band along it, since every port but the
+# scan controls is registered next to its pin
+set band 10.0
+foreach {edge names y0 y1} [list \
+    north $north [expr {$core_y1 - $band}] $core_y1 \
+    south $south $core_y0 [expr {$core_y0 + $band}]] {
+  set region [odb::dbRegion_create $block ${edge}_ports]
+  odb::dbBox_create $region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $core_x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region ${edge}_ports]
+  set count 0
+  foreach name $names {
+    if {$name in {clk scan_en test_mode}} continue
+    set bterm [$block findBTerm $name]
+    set flop [port_flop [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "INPUT" : "OUTPUT"}] 2]
+    if {$flop ne "" && [$flop getGroup] eq "NULL"} {
+      $group addInst $flop
+      incr count
+    }
+  }
+  puts "floorplan: $count port flops in the $edge band"
+}

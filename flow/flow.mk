@@ -1,0 +1,104 @@
+# Implementation flow targets
+#
+# Included by the project's Makefile, from the project's root. Each stage of
+# each level runs OpenROAD-flow-scripts in build/LEVEL/ and is run again only
+# when the content of one of its inputs changes.
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_ROOT := $(abspath .)
+FLOW_BUILD := $(FLOW_ROOT)/build
+FLOW_PLATFORM := $(FLOW_BUILD)/platform
+FLOW_LEVELS := carrier top
+flow_stages_carrier := synth floorplan place
+flow_stages_top := synth
+
+# Results that other targets and the sign-off configurations read
+CARRIER_PLACED_ODB := build/carrier/results/asap7/dlfb_carrier/base/3_place.odb
+TOP_SYNTH_NETLIST := build/top/results/asap7/dlfb_top/base/1_2_yosys.v
+
+.PHONY: platform flow-force
+flow-force:
+
+# Keep the checksums of a target's inputs, rewritten only when one changes
+define flow_sum
+	@mkdir -p $(@D)
+	@sums=$$(md5sum $(1)) && if [ "$$sums" != "$$(cat $@ 2>/dev/null)" ]; then \
+	  echo "$$sums" > $@; echo "$@: inputs changed"; fi
+endef
+
+# Technology set-up
+platform: $(FLOW_PLATFORM)/config.mk
+
+$(FLOW_BUILD)/stamps/platform.sum: flow-force
+	$(call flow_sum,flow/common/platform.tcl)
+
+$(FLOW_PLATFORM)/config.mk: $(FLOW_BUILD)/stamps/platform.sum
+	tclsh flow/common/platform.tcl $(FLOW_HOME)/platforms/asap7 $(FLOW_PLATFORM)
+
+# Inputs of each stage of the carrier partition
+carrier_inputs = flow/carrier/config.mk flow/carrier/dlfb_carrier.sdc \
+  $(FLOW_PLATFORM)/config.mk $(FLOW_PLATFORM)/derate.tcl $(FLOW_PLATFORM)/lists/dont_use.txt
+carrier_synth_inputs = rtl/dlfb_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
+  $(sort $(wildcard rtl/carrier/*.sv))
+carrier_floorplan_inputs = flow/carrier/outline.tcl flow/carrier/floorplan.tcl \
+  flow/carrier/pdn.tcl flow/common/scan_swap.tcl flow/common/check_design.tcl
+carrier_place_inputs = flow/common/scan_stitch.tcl flow/common/check_design.tcl
+
+# Inputs of each stage of the top
+top_inputs = flow/top/config.mk flow/top/dlfb_top.sdc \
+  $(FLOW_PLATFORM)/config.mk $(FLOW_PLATFORM)/derate.tcl $(FLOW_PLATFORM)/lists/dont_use.txt
+top_synth_inputs = rtl/dlfb_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
+  $(sort $(wildcard rtl/carrier/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# Results of each stage, and the stage before it
+flow_result_synth = 1_synth.odb
+flow_result_floorplan = 2_floorplan.odb
+flow_result_place = 3_place.odb
+flow_previous_floorplan = synth
+flow_previous_place = floorplan
+
+# OpenROAD-flow-scripts steps of each stage. The top stops at the netlist
+# until the partition's abstract exists, since its database links the block.
+flow_steps_synth = do-yosys-canonicalize do-yosys do-1_synth
+flow_steps_top_synth = do-yosys-canonicalize do-yosys
+flow_steps_floorplan = do-floorplan
+flow_steps_place = do-place
+
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/dlfb_$(1)/base
+
+# Run OpenROAD-flow-scripts for a level. The don't-use list goes on the
+# command line, because the kit's platform file would replace it otherwise.
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/$(1) \
+  DONT_USE_CELLS="$$(tr '\n' ' ' < $(FLOW_PLATFORM)/lists/dont_use.txt)"
+
+# LEVEL-STAGE runs one stage after the one before it
+define flow_stage
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(FLOW_BUILD)/$(1)/stamps/$(2).done
+
+$(FLOW_BUILD)/$(1)/stamps/$(2).sum: flow-force $(FLOW_PLATFORM)/config.mk \
+    $(if $(flow_previous_$(2)),$(FLOW_BUILD)/$(1)/stamps/$(flow_previous_$(2)).done)
+	$$(call flow_sum,$$($(1)_inputs) $$($(1)_$(2)_inputs) \
+	  $(if $(flow_previous_$(2)),$(call flow_results,$(1))/$(flow_result_$(flow_previous_$(2)))))
+
+$(FLOW_BUILD)/$(1)/stamps/$(2).done: $(FLOW_BUILD)/$(1)/stamps/$(2).sum
+	@echo "$(1)-$(2): running"
+	@date +%s > $$(@D)/$(2).start
+	$$(call flow_orfs,$(1)) $(or $(flow_steps_$(1)_$(2)),$(flow_steps_$(2)))
+	@echo "$(1)-$(2): done in $$$$(( $$$$(date +%s) - $$$$(cat $$(@D)/$(2).start) )) s"
+	@touch $$@
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(flow_stages_$(level)),\
+  $(eval $(call flow_stage,$(level),$(stage)))))
+
+# Reports of the placed partition: cells per module, threshold mix, timing
+# and a layout picture
+.PHONY: carrier-report
+carrier-report: carrier-place
+	$(call flow_orfs,carrier) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_design.tcl \
+	  RUN_LOG_NAME_STEM=3_report REPORT_STAGE=3_place SIGNOFF_MODE=func
+	$(call flow_orfs,carrier) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/save_image.tcl \
+	  RUN_LOG_NAME_STEM=3_image REPORT_STAGE=3_place QT_QPA_PLATFORM=offscreen

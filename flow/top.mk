@@ -1,0 +1,70 @@
+# Top-level floorplan and placement
+#
+# Included by the project's Makefile after flow/flow.mk, whose input
+# checksums, stage rules and top-level synthesis it reuses.
+
+CARRIER_ABSTRACT := $(FLOW_BUILD)/carrier/abstract
+CARRIER_ABSTRACT_CORNERS := slow typical fast
+TOP_PLACED_ODB := build/top/results/asap7/dlfb_top/base/3_place.odb
+
+# Carrier partition abstract, from the partition's latest stage
+carrier_abstract_stage := $(lastword $(flow_stages_carrier))
+carrier_abstract_source := $(basename $(flow_result_$(carrier_abstract_stage)))
+carrier_abstract_views := $(CARRIER_ABSTRACT)/dlfb_carrier.lef \
+  $(foreach corner,$(CARRIER_ABSTRACT_CORNERS),$(CARRIER_ABSTRACT)/dlfb_carrier_$(corner).lib)
+
+.PHONY: carrier-abstract
+carrier-abstract: $(FLOW_BUILD)/carrier/stamps/abstract.done
+
+$(FLOW_BUILD)/carrier/stamps/abstract.sum: flow-force \
+    $(FLOW_BUILD)/carrier/stamps/$(carrier_abstract_stage).done
+	$(call flow_sum,flow/top/carrier_abstract.tcl $(carrier_inputs) \
+	  $(call flow_results,carrier)/$(flow_result_$(carrier_abstract_stage)))
+
+# Write each corner's view in a session of its own
+$(FLOW_BUILD)/carrier/stamps/abstract.done: $(FLOW_BUILD)/carrier/stamps/abstract.sum
+	@echo "carrier-abstract: running from $(carrier_abstract_source)"
+	@date +%s > $(@D)/abstract.start
+	rm -f $(carrier_abstract_views)
+	set -e; for corner in $(CARRIER_ABSTRACT_CORNERS); do \
+	  $(call flow_orfs,carrier) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/carrier_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_SOURCE=$(carrier_abstract_source) \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CARRIER_ABSTRACT); \
+	done
+	ls $(carrier_abstract_views) > /dev/null
+	@echo "carrier-abstract: done in $$(( $$(date +%s) - $$(cat $(@D)/abstract.start) )) s"
+	@touch $@
+
+# Inputs of the top's floorplan and placement
+top_floorplan_inputs = $(carrier_abstract_views) flow/top/outline.tcl flow/top/floorplan.tcl \
+  flow/top/pdn.tcl flow/top/bumps.tcl flow/common/scan_swap.tcl flow/common/check_design.tcl
+top_place_inputs = flow/top/scan_stitch.tcl flow/top/fence_members.tcl \
+  flow/common/check_design.tcl
+
+# Link the netlist to the abstract and floorplan it. The stage rule of
+# flow/flow.mk would take a database from synthesis, which stops at the
+# netlist, so this stage has a rule of its own.
+.PHONY: top-floorplan
+top-floorplan: $(FLOW_BUILD)/top/stamps/floorplan.done
+
+$(FLOW_BUILD)/top/stamps/floorplan.sum: flow-force $(FLOW_PLATFORM)/config.mk \
+    $(FLOW_BUILD)/top/stamps/synth.done $(FLOW_BUILD)/carrier/stamps/abstract.done
+	$(call flow_sum,$(top_inputs) $(top_floorplan_inputs) $(call flow_results,top)/1_2_yosys.v)
+
+$(FLOW_BUILD)/top/stamps/floorplan.done: $(FLOW_BUILD)/top/stamps/floorplan.sum
+	@echo "top-floorplan: running"
+	@date +%s > $(@D)/floorplan.start
+	$(call flow_orfs,top) do-1_synth do-floorplan
+	@echo "top-floorplan: done in $$(( $$(date +%s) - $$(cat $(@D)/floorplan.start) )) s"
+	@touch $@
+
+# Place the top with the stage rule of flow/flow.mk
+$(eval $(call flow_stage,top,place))
+
+# Reports of the placed top: cells per unit, strip use, timing and a picture
+.PHONY: top-report
+top-report: top-place
+	$(call flow_orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_top.tcl \
+	  RUN_LOG_NAME_STEM=3_report REPORT_STAGE=3_place SIGNOFF_MODE=func
+	$(call flow_orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/save_image.tcl \
+	  RUN_LOG_NAME_STEM=3_image REPORT_STAGE=3_place QT_QPA_PLATFORM=offscreen

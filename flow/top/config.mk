@@ -1,0 +1,75 @@
+# Top-level flow settings
+
+# Design
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export DESIGN_NAME = dlfb_top
+export DESIGN_NICKNAME = dlfb_top
+export DESIGN_LEVEL = top
+export PLATFORM = asap7
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform
+export NUM_CORES = 4
+
+# Sources, with the carrier partition as a black box that the top places
+# as a hardened block
+RTL_FILES ?= $(PROJECT_ROOT)/rtl/dlfb_pkg.sv \
+             $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+             $(sort $(wildcard $(PROJECT_ROOT)/rtl/carrier/*.sv)) \
+             $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_BLACKBOXES = dlfb_carrier
+
+# Partition abstract, which the stages from the floorplan on need. Synthesis
+# runs without it, and the SDC's SRAM derate needs the SRAM's Liberty.
+CARRIER_ABSTRACT ?= $(PROJECT_ROOT)/build/carrier/abstract
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(wildcard $(CARRIER_ABSTRACT)/dlfb_carrier.lef)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(wildcard $(CARRIER_ABSTRACT)/dlfb_carrier_slow.lib)
+
+# Constraints, in the flow's own mode with scan_en free
+export SDC_FILE = $(PROJECT_ROOT)/flow/top/dlfb_top.sdc
+export DESIGN_SDC = $(SDC_FILE)
+export SIGNOFF_MODE = flow
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) \
+  $(wildcard $(CARRIER_ABSTRACT)/dlfb_carrier_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) \
+  $(wildcard $(CARRIER_ABSTRACT)/dlfb_carrier_fast.lib)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Floorplan: eight partitions in two rows of four under a strip of top
+# logic, with the pass-through in the mid channel
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/top/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export TOP_ASPECT_RATIO = 1.5
+export TOP_PLANNED_DIE = 520 347
+export TOP_CHANNEL = 10
+export TOP_CHANNEL_MAX = 12
+export TOP_MARGIN = 5
+export TOP_STRIP = 24
+export TOP_STAGE_DENSITY = 0.45
+export CORE_MARGIN = 1.08
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top/floorplan.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(PROJECT_ROOT)/flow/top/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/top/bumps.tcl
+export TOP_BUMP_PITCH = 40
+export TOP_BUMP_PAD = 16
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/top/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/check_design.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/fence_members.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/check_design.tcl

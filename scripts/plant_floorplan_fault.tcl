@@ -1,0 +1,39 @@
+# Floorplan check fault
+
+# Writes a copy of a placed partition with one SRAM mirrored, one north pin
+# moved to the south edge and one scan link cut, which the floorplan check
+# must reject.
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+# Mirror the first SRAM
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient MY
+    puts "fault: mirrored [$inst getName]"
+    break
+  }
+}
+
+# Move the rst_n pin to the south edge
+set die [$block getDieArea]
+set bpin [lindex [[$block findBTerm rst_n] getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [expr {[$box xMax] - [$box xMin]}]
+set height [expr {[$box yMax] - [$box yMin]}]
+odb::dbBox_destroy $box
+odb::dbBox_create $bpin $layer [$box xMin] [$die yMin] [expr {[$box xMin] + $width}] [expr {[$die yMin] + $height}]
+puts "fault: moved rst_n south"
+
+# Cut the scan input of one flop
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
+    puts "fault: cut SI of [$inst getName]"
+    break
+  }
+}
+
+write_db $::env(FAULT_DB)
