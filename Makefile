@@ -10,6 +10,7 @@ all: carrier-place top-synth
 
 # Flow stages of both levels
 include flow/flow.mk
+include flow/top.mk
 
 # Function checks on the RTL
 function:

@@ -66,5 +66,5 @@ $(eval $(call flow_stage,top,place))
 top-report: top-place
 	$(call flow_orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_top.tcl \
 	  RUN_LOG_NAME_STEM=3_report REPORT_STAGE=3_place SIGNOFF_MODE=func
-	$(call flow_orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/save_image.tcl \
+	$(call flow_orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/save_image.tcl \
 	  RUN_LOG_NAME_STEM=3_image REPORT_STAGE=3_place QT_QPA_PLATFORM=offscreen

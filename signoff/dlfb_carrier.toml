@@ -24,6 +24,44 @@ name = "shift"
 sdc = ["flow/carrier/dlfb_carrier.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# scan capture: test_mode 1 and scan_en 0, checked for hold
+[[mode]]
+name = "capture"
+sdc = ["flow/carrier/dlfb_carrier.sdc"]
+vars = { SIGNOFF_MODE = "capture" }
+
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# Port budgets outside the partition. Links to the top: 1000 ps less 30 ps
+# of uncertainty and the 150 ps that the partition keeps for its side.
+# South pins: the top's budget plus 150 ps of the top's wire and buffer.
+[[timing.port]]
+name = ["rst_n", "frame_start", "pkt_*", "rgn_*", "cfg_*", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.820]
+output_ns = [0.0, 0.820]
+
+[[timing.port]]
+name = "enc_out_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["enc_in_*", "sym_*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

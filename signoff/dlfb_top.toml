@@ -32,6 +32,18 @@ name = "shift"
 sdc = ["flow/top/dlfb_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# scan capture: test_mode 1 and scan_en 0, checked for hold
+[[mode]]
+name = "capture"
+sdc = ["flow/top/dlfb_top.sdc"]
+vars = { SIGNOFF_MODE = "capture" }
+
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -17,7 +17,7 @@ export VERILOG_FILES = $(RTL_FILES)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-# Constraints, in the flow's own mode with scan_en and test_mode free
+# Constraints, in the flow's own mode, which leaves scan_en free for hold repair
 export SDC_FILE = $(PROJECT_ROOT)/flow/carrier/dlfb_carrier.sdc
 export DESIGN_SDC = $(SDC_FILE)
 export SIGNOFF_MODE = flow

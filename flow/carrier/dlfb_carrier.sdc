@@ -89,9 +89,12 @@ set_load 5 [all_outputs]
 # between the top's tree and the partition's own. The partition keeps 150 ps
 # for its side of every port: a port flop's clock-to-output or setup time, its
 # port buffer, and the port flop's offset from the mean clock arrival (30 ps
-# at most). So the delay outside is 1000 - 30 - 150 = 820 ps on every port.
-# The same 150 ps fit the symbol and encoder pins, which the top gives 520 ps
-# (sym_*, enc_in_*) and 570 ps (enc_out_*) from partition flop to top pin.
+# at most). So the delay outside is 1000 - 30 - 150 = 820 ps on the links.
+#
+# The encoder and symbol pins reach the top's south pins through wire alone,
+# so outside the partition they see the top's budget plus 150 ps for up to
+# 180 um of M7 across the south row and the top's port buffer: 400 + 150 ps
+# on enc_out_*, 450 + 150 ps on enc_in_* and sym_*.
 # Delays are absolute, so the shift and capture modes keep them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -108,16 +111,22 @@ set_output_delay {*}$outside -max $budget $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # Encoder streams
-set encoder_inputs [matching get_ports {enc_out_* enc_in_*} input]
-set_input_delay {*}$outside -max $budget $encoder_inputs
-set_input_delay {*}$outside -min 0 $encoder_inputs
-set encoder_outputs [matching get_ports {enc_out_* enc_in_*} output]
-set_output_delay {*}$outside -max $budget $encoder_outputs
-set_output_delay {*}$outside -min 0 $encoder_outputs
+set ports [matching get_ports enc_out_* input]
+set_input_delay {*}$outside -max 550 $ports
+set_input_delay {*}$outside -min 0 $ports
+set ports [matching get_ports enc_out_* output]
+set_output_delay {*}$outside -max 550 $ports
+set_output_delay {*}$outside -min 0 $ports
+set ports [matching get_ports enc_in_* input]
+set_input_delay {*}$outside -max 600 $ports
+set_input_delay {*}$outside -min 0 $ports
+set ports [matching get_ports enc_in_* output]
+set_output_delay {*}$outside -max 600 $ports
+set_output_delay {*}$outside -min 0 $ports
 
 # Symbols
 set symbol_outputs [matching get_ports sym_* output]
-set_output_delay {*}$outside -max $budget $symbol_outputs
+set_output_delay {*}$outside -max 600 $symbol_outputs
 set_output_delay {*}$outside -min 0 $symbol_outputs
 
 # Scan chains, on links like the rest

@@ -216,3 +216,23 @@ set receive_reset [matching get_ports rx_rst_n]
 # meaningless
 set_max_delay 1250 -ignore_clock_latency -from $receive_reset
 set_false_path -hold -from $receive_reset
+
+# Reset pins are clocked at zero so that their bounds reach the first
+# synchronizer stages; the bounds above make them asynchronous
+set_input_delay 0 -clock clk $core_reset
+set_input_delay 0 -clock rx_clk $receive_reset
+
+# Forwarded clock
+# The port carries axil_clk itself and no data, so it is timed against
+# its own clock at zero
+set_output_delay 0 -clock axil_clk [matching get_ports axil_aclk]
+
+# AXI4-Lite ready gate
+# The core-domain hold flag rises only while the core reset stops axil_aclk
+# and falls only while the ready flops are already low, so it never changes
+# a ready that the master samples.
+set ready_gate [get_nets -hierarchical *core_hold]
+if {[llength $ready_gate] != 1} {
+  error "dlfb_top.sdc: expected one AXI4-Lite ready gate net, found [llength $ready_gate]"
+}
+set_false_path -through $ready_gate -to [matching get_ports {axil_awready axil_wready axil_arready}]

@@ -1,4 +1,4 @@
-# Top level floorplan
+# Top-level floorplan
 
 set block [ord::get_db_block]
 set die [$block getDieArea]

@@ -1,4 +1,4 @@
-# Top level outline
+# Top-level outline
 
 # Take the partition's size from its abstract
 set master [[ord::get_db] findMaster dlfb_carrier]

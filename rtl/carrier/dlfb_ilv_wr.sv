@@ -90,8 +90,13 @@ module dlfb_ilv_wr
   logic [63:0]  window_new;
   logic [1:0]   window_words;
   logic [5:0]   bit_offset;
-  logic [6:0]   take_bits;
-  logic [6:0]   offset_sum;
+  logic [5:0]   offset_next;
+  logic         offset_zero;
+  logic         tail_fits;
+  logic         tail_drops;
+  logic         drop_if_fire;
+  logic [5:0]   take_bits;
+  logic [5:0]   offset_sum;
   logic         fits_old;
   logic         word_fire;
   logic         drop_old;
@@ -146,16 +151,21 @@ module dlfb_ilv_wr
   end
 
   // fit the next column word from the window
-  assign take_bits = column_end ? last_rows : 7'd64;
-  assign fits_old = column_end ? (bit_offset <= rows_room) : (bit_offset == '0);
+  // A full word leaves the offset as it is. The fit and drop tests of the
+  // last column word come from flags set with the offset, to keep the
+  // offset adder off the handshake.
+  assign take_bits = column_end ? last_rows[5:0] : 6'd0;
+  assign fits_old = column_end ? tail_fits : offset_zero;
+  assign drop_if_fire = !column_end || tail_drops;
   assign word_fire = block_active && ((window_words == 2'd2) || ((window_words == 2'd1) && fits_old));
-  assign offset_sum = 7'(bit_offset) + take_bits;
-  assign drop_old = word_fire && offset_sum[6];
+  assign offset_sum = bit_offset + take_bits;
+  assign drop_old = word_fire && drop_if_fire;
+  assign offset_next = block_start ? 6'd0 : (word_fire ? offset_sum : bit_offset);
   assign block_end = word_fire && column_end && final_column;
   assign meta_pop = block_end;
 
   // take a word while the window has room after this cycle
-  assign in_ready = block_active && !input_done && ((window_words - 2'(drop_old)) != 2'd2);
+  assign in_ready = block_active && !input_done && ((window_words != 2'd2) || drop_old);
   assign accept = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
@@ -171,7 +181,6 @@ module dlfb_ilv_wr
       block_word <= '0;
       input_done <= 1'b0;
       window_words <= '0;
-      bit_offset <= '0;
     end else begin
       free_halves <= free_halves - 2'(block_start) + 2'(half_release);
 
@@ -186,7 +195,6 @@ module dlfb_ilv_wr
         block_word <= '0;
         input_done <= 1'b0;
         window_words <= '0;
-        bit_offset <= '0;
       end else begin
         if (accept && in_last) begin
           input_done <= 1'b1;
@@ -195,7 +203,6 @@ module dlfb_ilv_wr
         // step through the columns
         if (word_fire) begin
           block_word <= block_word + 1'b1;
-          bit_offset <= offset_sum[5:0];
           if (column_end) begin
             column_word <= '0;
             column <= column + 1'b1;
@@ -215,6 +222,20 @@ module dlfb_ilv_wr
           window_words <= window_words - 2'(drop_old) + 2'(accept);
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bit_offset <= '0;
+      offset_zero <= 1'b1;
+      tail_fits <= 1'b0;
+      tail_drops <= 1'b0;
+    end else begin
+      bit_offset <= offset_next;
+      offset_zero <= (offset_next == '0);
+      tail_fits <= (offset_next <= rows_room);
+      tail_drops <= (offset_next >= rows_room);
     end
   end
 

@@ -77,6 +77,8 @@ module dlfb_packer
   // codeword state
   logic                           codeword_fresh;
   logic [12:0]                    space_left;
+  logic [12:0]                    space_after;
+  logic                           space_one;
   logic [12:0]                    span_left;
   logic                           pad_codeword;
 
@@ -103,6 +105,7 @@ module dlfb_packer
   logic                           ahead_fits_header;
   logic                           ahead_fits_straddle;
   logic [16:0]                    ahead_need;
+  logic [16:0]                    ahead_need_straddle;
   logic [12:0]                    ahead_windows;
   logic                           ahead_last_window;
   logic [4:0]                     ahead_last_bytes;
@@ -130,6 +133,10 @@ module dlfb_packer
   logic                           pad_mode;
   logic                           pad_end;
   logic                           space_small;
+  logic                           space_far;
+  logic                           split_near;
+  logic                           area_near;
+  logic                           near_fresh;
   logic                           split;
   logic                           area_full;
   logic                           ring_space;
@@ -141,6 +148,13 @@ module dlfb_packer
   logic [143:0]                   chunk_data;
   logic                           codeword_complete;
   logic [5:0]                     committed;
+  logic [5:0]                     committed_base;
+  logic [5:0]                     committed_chunk;
+  logic                           ring_low;
+  logic                           ring_high;
+  logic [16:0]                    room_amount;
+  logic                           timeout_pending;
+  logic [12:0]                    timeout_bytes;
   logic                           word_ready;
   logic [63:0]                    word_data;
   logic                           word_pop;
@@ -148,6 +162,7 @@ module dlfb_packer
   // timeout
   logic                           idle;
   logic                           timeout;
+  logic                           timeout_armed;
   logic [7:0]                     idle_run;
 
   assign region_tag = head[3:0];
@@ -174,16 +189,39 @@ module dlfb_packer
   // issue at most one chunk a cycle, padding first
   assign pad_mode = pad_codeword || closing;
   assign pad_end = (span_left <= 13'd16);
+  // A chunk takes at most 18 bytes, so a codeword with 64 bytes left in
+  // the cycle before cannot end in this one. Nearer the end, the chunk is
+  // fitted from flags registered in a cycle without an issue, to keep the
+  // compare off the issue path.
   assign space_small = (space_left[12:5] == '0);
-  assign split = space_small && (space_left[4:0] < chunk_avail);
-  assign area_full = space_small && (space_left[4:0] <= chunk_avail);
+  assign split = !space_far && split_near;
+  assign area_full = !space_far && area_near;
 
-  // A chunk is at most 18 bytes. Count the word that leaves this cycle.
-  assign ring_space = (committed <= 6'd14) || (word_pop && (committed <= 6'd22));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      space_far <= 1'b0;
+      near_fresh <= 1'b0;
+    end else begin
+      space_far <= (space_left[12:6] != '0);
+      near_fresh <= !(issue || evaluate_head || region_load || (packet_end && follow_on));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    split_near <= space_small && (space_left[4:0] < chunk_avail);
+    area_near <= space_small && (space_left[4:0] <= chunk_avail);
+  end
+
+  assign space_after = space_left - 13'(chunk_avail);
+
+  // A chunk is at most 18 bytes. The flags tell whether 18 bytes are free
+  // now, or once the word that leaves this cycle has gone.
+  assign ring_space = ring_low || (word_pop && ring_high);
   assign start_ok = !codeword_fresh || (meta_ready && layout_ready);
 
   assign pad_issue = region_active && pad_mode && ring_space && start_ok;
   assign data_issue = region_active && !pad_mode && beat_valid && ring_space && start_ok
+                      && (space_far || near_fresh)
                       && ((packet_state == PACKET_PACK)
                           || ((packet_state == PACKET_START) && start_pack && !straddle));
   assign issue = pad_issue || data_issue;
@@ -218,15 +256,39 @@ module dlfb_packer
     end
   end
 
+  // Take the room of a timeout pad off a cycle later. The amount then comes
+  // from flops only, and the late commit only enables the register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_pending <= 1'b0;
+    end else begin
+      timeout_pending <= timeout;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (timeout) begin
+      timeout_bytes <= space_left;
+    end
+  end
+
+  always_comb begin
+    if (timeout_pending) begin
+      room_amount = 17'(timeout_bytes);
+    end else if (straddle) begin
+      room_amount = ahead_need_straddle;
+    end else begin
+      room_amount = ahead_need;
+    end
+  end
+
   // Keep the packing bytes left in the region less the 2 of a header, so
   // that the fit of a packet is a single compare with its length.
   always_ff @(posedge clk) begin
     if (region_load) begin
       region_room <= $signed({1'b0, head_bytes}) - 26'sd2;
-    end else if (start_commit) begin
-      region_room <= region_room - $signed({9'd0, ahead_need}) - $signed({25'd0, straddle});
-    end else if (timeout) begin
-      region_room <= region_room - $signed({13'd0, space_left});
+    end else if (start_commit || timeout_pending) begin
+      region_room <= region_room - $signed({9'd0, room_amount});
     end
   end
 
@@ -238,9 +300,11 @@ module dlfb_packer
       closing <= 1'b0;
       codeword_fresh <= 1'b1;
       space_left <= '0;
+      space_one <= 1'b0;
       span_left <= '0;
       pad_codeword <= 1'b0;
     end else if (region_load) begin
+      space_one <= 1'b0;
       region_active <= (region_codewords != '0);
       codewords_left <= region_codewords;
       final_codeword <= (region_codewords == 12'd1);
@@ -266,6 +330,7 @@ module dlfb_packer
         final_codeword <= (codewords_left == 12'd2);
         codeword_fresh <= 1'b1;
         space_left <= payload_bytes;
+        space_one <= 1'b0;
         span_left <= span_bytes;
         pad_codeword <= 1'b0;
         if (final_codeword) begin
@@ -279,10 +344,12 @@ module dlfb_packer
         codeword_fresh <= 1'b0;
         if (area_full) begin
           space_left <= '0;
+          space_one <= 1'b0;
           span_left <= 13'(fill_bytes);
           pad_codeword <= 1'b1;
         end else begin
-          space_left <= space_left - 13'(chunk_avail);
+          space_left <= space_after;
+          space_one <= (space_after == 13'd1);
           span_left <= span_left - 13'(chunk_avail);
         end
       end
@@ -319,6 +386,7 @@ module dlfb_packer
       ahead_fits_header <= eval_fits_header;
       ahead_fits_straddle <= eval_fits_straddle;
       ahead_need <= 17'(eval_length) + 17'd2;
+      ahead_need_straddle <= 17'(eval_length) + 17'd3;
       ahead_windows <= eval_windows;
       ahead_last_window <= eval_last_window;
       ahead_last_bytes <= eval_last_bytes;
@@ -326,17 +394,18 @@ module dlfb_packer
     end
   end
 
-  // Decide once the codeword is settled. A region that ended meanwhile
-  // sends the packet back for a new evaluation.
+  // Decide once the codeword is settled. A region that ended meanwhile,
+  // even with the last chunk before, sends the packet back for a new
+  // evaluation.
   assign start_ready = (packet_state == PACKET_START) && region_active && !pad_mode;
-  assign straddle = (space_left == 13'd1);
+  assign straddle = space_one;
   assign start_fits = straddle ? ahead_fits_straddle : ahead_fits_header;
   assign start_pack = !ahead_discard && !ahead_close && !ahead_empty && start_fits;
   assign start_commit = start_ready && start_pack && (straddle || data_issue);
 
   // a packet's last chunk, and whether the next one follows at once
   assign packet_end = data_issue && !split && last_window;
-  assign follow_on = (ahead_valid || evaluate_next) && !region_end;
+  assign follow_on = ahead_valid || evaluate_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -432,28 +501,44 @@ module dlfb_packer
     end
   end
 
-  // pad after PAD_TIMEOUT idle cycles in a row between packets
+  // Pad after PAD_TIMEOUT idle cycles in a row between packets. The count
+  // is compared a cycle ahead, so the pad starts one cycle later.
   assign idle = region_active && (packet_state == PACKET_IDLE) && !beat_valid && !pad_mode;
-  assign timeout = idle && (pad_timeout != '0) && (idle_run >= pad_timeout);
+  assign timeout = idle && timeout_armed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_run <= 8'd1;
-    end else if (idle && !timeout) begin
-      if (idle_run != 8'hFF) begin
-        idle_run <= idle_run + 1'b1;
-      end
+      timeout_armed <= 1'b0;
     end else begin
-      idle_run <= 8'd1;
+      timeout_armed <= idle && !timeout && (pad_timeout != '0) && (idle_run >= pad_timeout);
+      if (idle && !timeout) begin
+        if (idle_run != 8'hFF) begin
+          idle_run <= idle_run + 1'b1;
+        end
+      end else begin
+        idle_run <= 8'd1;
+      end
     end
   end
 
   // account ring space for chunks in flight
+  assign committed_base = committed - (word_pop ? 6'd8 : 6'd0);
+  assign committed_chunk = committed_base + 6'(chunk_count);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       committed <= '0;
+      ring_low <= 1'b1;
+      ring_high <= 1'b1;
+    end else if (issue) begin
+      committed <= committed_chunk;
+      ring_low <= (committed_chunk <= 6'd14);
+      ring_high <= (committed_chunk <= 6'd22);
     end else begin
-      committed <= committed + (issue ? 6'(chunk_count) : 6'd0) - (word_pop ? 6'd8 : 6'd0);
+      committed <= committed_base;
+      ring_low <= (committed_base <= 6'd14);
+      ring_high <= (committed_base <= 6'd22);
     end
   end
 
