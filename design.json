@@ -87,7 +87,8 @@
   "spec": "doc/plan.rst",
   "model": "tb/dlfb_ref_pkg.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "dlfb_carrier"
   ],
   "platform": "asap7",
   "flow": {

@@ -41,19 +41,16 @@ uncertainty_ns = [0.008, 0.300]
 # South pins: the top's budget plus 150 ps of the top's wire and buffer.
 [[timing.port]]
 name = ["rst_n", "frame_start", "pkt_*", "rgn_*", "cfg_*", "scan_in*", "scan_out*"]
-modes = ["func"]
 input_ns = [0.0, 0.820]
 output_ns = [0.0, 0.820]
 
 [[timing.port]]
 name = "enc_out_*"
-modes = ["func"]
 input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = ["enc_in_*", "sym_*"]
-modes = ["func"]
 input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
 

@@ -577,6 +577,9 @@ module dlfb_tb;
 
     // flush planned packets on request, keeping any beat on the port
     if (engine_flush) begin
+      if (s_pkt_tready !== 1'b1) begin
+        beat_valid = 0;
+      end
       for (int carrier = 0; carrier < CARRIERS; carrier++) begin
         while (engine_queue[carrier].size() > 1 ||
                (engine_queue[carrier].size() == 1 && engine_beat[carrier] == 0 &&
@@ -648,8 +651,13 @@ module dlfb_tb;
 
   function automatic packet make_packet(int carrier, int tag, int length);
     packet item;
+    int unsigned seed;
     packet_count++;
-    item = new(packet_count, carrier, tag & 15, length, random_word());
+
+    // Draw the seed ahead of new. Verilator 5.046 frees the result of a call made in
+    // the arguments of new when loop unrolling drops the branch that holds it.
+    seed = random_word();
+    item = new(packet_count, carrier, tag & 15, length, seed);
     return item;
   endfunction
 
@@ -1800,8 +1808,11 @@ module dlfb_tb;
     while (pkt_tready !== 1'b0) begin
       @(negedge clk);
     end
+    scheduler_flush = 1;
+    engine_flush = 1;
+    wait_cycles(2);
     tag = next_tag[3];
-    first = make_packet(3, tag, 300);
+    first = make_packet(3, tag, 60);
     send_packet(first);
     void'(plan_region(5, 5, 9, 1, 1, 1024, 1, FILL_NONE));
     strobe_on_ready = 1;

@@ -29,11 +29,15 @@ module dlfb_symbols
     end
   end
 
-  // zero the symbols of idle lanes
+  // zero the symbols of idle lanes, in reset too
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic lane_on;
+
+    assign lane_on = map_valid[l] & rst_n;
+
     always_ff @(posedge clk) begin
-      sym_i[l*SYM_BITS +: SYM_BITS] <= map_valid[l] ? map_i[l] : '0;
-      sym_q[l*SYM_BITS +: SYM_BITS] <= map_valid[l] ? map_q[l] : '0;
+      sym_i[l*SYM_BITS +: SYM_BITS] <= lane_on ? map_i[l] : '0;
+      sym_q[l*SYM_BITS +: SYM_BITS] <= lane_on ? map_q[l] : '0;
     end
   end
 
