@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 SIGNOFF ?= signoff
 
-.PHONY: all ci function early-carrier early-top check-floorplan check-floorplan-fault signoff clean
+.PHONY: all ci function early-carrier early-top check-floorplan check-floorplan-fault clean
 
 all: carrier-place top-synth
 
@@ -12,9 +12,9 @@ all: carrier-place top-synth
 include flow/flow.mk
 include flow/top.mk
 
-# Function checks on the RTL
+# Function checks on the RTL, mutants included
 function:
-	$(SIGNOFF) run signoff/dlfb_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) run signoff/dlfb_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
 
 # Constraints and taps before routing
 early-carrier: carrier-place
@@ -24,7 +24,6 @@ early-top: top-synth
 	$(SIGNOFF) run signoff/dlfb_top.toml -j $(THREADS) --early $(TOP_SYNTH_NETLIST) --out build/signoff/early_top
 
 # Floorplan and scan targets on the placed partition
-CARRIER_PLACED_ODB = build/carrier/results/asap7/dlfb_carrier/base/3_place.odb
 
 check-floorplan: carrier-place
 	CHECK_DB=$(CARRIER_PLACED_ODB) openroad -exit -no_init scripts/check_floorplan.tcl

@@ -44,6 +44,49 @@ modes = ["capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
+# Port budgets in the test modes, the same as in func
+[[timing.port]]
+name = "pkt_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["grant_*", "frame_strobe"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "enc_out*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["enc_in*", "sym*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = ["rx_in_*", "rx_out_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+# Scan ports: 500 ps outside on each side, which the tester's pins allow
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

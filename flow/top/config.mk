@@ -69,10 +69,6 @@ export TOP_BUMP_PAD = 16
 
 # Placement
 export PLACE_DENSITY = 0.60
-# The top's cells sit in fences at low density, and routability inflation
-# of the few port buffers around the partitions made the placer diverge
-# (GPL-0307), so placement is driven by timing alone
-export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/top/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/check_design.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/fence_members.tcl

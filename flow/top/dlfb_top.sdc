@@ -223,9 +223,9 @@ set_input_delay 0 -clock clk $core_reset
 set_input_delay 0 -clock rx_clk $receive_reset
 
 # Forwarded clock
-# The port carries axil_clk itself and no data, so it is timed against
-# its own clock at zero
-set_output_delay 0 -clock axil_clk [matching get_ports axil_aclk]
+# The port carries the AXI4-Lite flops' clock and no data, so it is timed
+# against that clock at zero
+set_output_delay 0 -clock [expr {$at_speed ? "axil_clk" : "clk"}] [matching get_ports axil_aclk]
 
 # AXI4-Lite ready gate
 # The core-domain hold flag rises only while the core reset stops axil_aclk

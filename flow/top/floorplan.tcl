@@ -104,6 +104,15 @@ proc fence {name box insts} {
 set halo $::env(MACRO_ROWS_HALO_Y)
 set port_rows 2.16
 set strip_cells [matching {u_pkt_in/* u_grant/* u_axil/* u_strobe/* u_clkdiv/* u_rst_pipe/*}]
+
+# Add the top's own glue cells (the ties and buffers on the unused scan
+# outputs), which would otherwise stay alone in the unfenced region and
+# make the placer diverge there (GPL-0307)
+foreach inst [$block getInsts] {
+  if {[string first / [$inst getName]] < 0 && ![[$inst getMaster] isBlock]} {
+    lappend strip_cells $inst
+  }
+}
 fence strip [list $core_x0 [expr {$strip_y + $halo}] $core_x1 [expr {$core_y1 - $port_rows}]] $strip_cells
 
 # Fence each pass-through stage into the mid channel at a quarter, half and

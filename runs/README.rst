@@ -1,0 +1,65 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Figures at
+placement come from the flow's own timer at the slow corner with ideal
+clocks and estimated wires, so they are estimates until sign-off extracts
+the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - carrier-place-1
+     - partition
+     - detailed placement
+     - -72.7
+     - -15,013
+     - -13.0 (before repair)
+     - not routed
+     - not routed
+     - 10,411 cells, 20,785 die
+   * - carrier-place-2
+     - partition
+     - detailed placement
+     - 0 (worst +4.5)
+     - 0
+     - -13.0 (before repair)
+     - not routed
+     - not routed
+     - 10,420 cells, 20,785 die
+   * - top-place-1
+     - top
+     - detailed placement
+     - -223.4
+     - -728.7
+     - +0.45
+     - not routed
+     - not routed
+     - 3,739 own cells, 202,869 die
+   * - top-place-2
+     - top
+     - detailed placement
+     - 0 (worst +85.6)
+     - 0
+     - +0.48
+     - not routed
+     - not routed
+     - 3,541 own cells, 202,869 die
+   * - bench-1
+     - top RTL
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9 of 9 runs pass, 1000 symbols per lane per 1,000 cycles

@@ -1,0 +1,83 @@
+# Focsani-DLFB
+
+Focsani-DLFB is the downlink frame builder of an eight-carrier microwave hub
+modem. It takes tagged packets from the packet engine on one 512-bit
+AXI4-Stream and the scheduler's per-frame grants, packs each carrier's
+packets into codewords with length headers, padding and scrambling, sends
+them to the carrier's LDPC encoder, interleaves the coded bits in SRAM and
+maps them Gray-coded, QPSK to 4096-QAM, at two symbols a cycle per carrier.
+It is built for ASAP7 at 1.0 GHz at the slow corner, as eight copies of one
+hardened carrier partition (`dlfb_carrier`, eight SRAMs each) under a top of
+shared logic (`dlfb_top`).
+
+![Top level after placement](doc/images/top_place.png)
+
+The design is not signed off. It has been synthesized and placed at both
+levels; clock trees, routing, GDS and the sign-off run are still to come,
+and the open items are in `signoff/pending`.
+
+## Targets and results
+
+Figures at placement are estimates with ideal clocks and no extracted
+parasitics. Each names the run in `runs/` that made it.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition placed WNS 0 ps (worst +4.5 ps), func | carrier-place-2 |
+| | | top placed WNS 0 ps (worst +85.6 ps), func | top-place-2 |
+| sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 | bench-1 |
+| bench runs on the RTL | all pass | 9 of 9 | bench-1 |
+| cells per partition | about 24,000 placed | 30,171 synthesized, 29,947 placed before the clock tree | carrier-place-2 |
+| cells of the top's own logic | about 16,000 placed | 16,515 synthesized, 24,822 placed | top-place-2 |
+| partition utilization | 52% | 52% at floorplan and placement | carrier-place-2 |
+| outline | 3:2, about 520 x 347 um | 551.7 x 367.7 um, partitions 127.9 x 162.5 um | top-place-1 |
+| channels | at most 12 um | 9.9 um between columns, 10.3 um mid channel | top-place-1 |
+| SLVT share at each level | at most 25% | partition 26.1% at synthesis, 22.0% placed | carrier-place-2 |
+| setup uncertainty, hold | 3% of each period, 8 ps | in the SDC of both levels | early sign-off |
+| port budgets | as the specification lists | in the SDC, `signoff --early` passes on the partition | early-carrier-1 |
+| static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | not yet measured | |
+| capacitance against OpenRCX | within 5% overall, R and C within 10% per layer | not yet measured | |
+| post-CTS and post-global-route slack | within 25 ps of sign-off's | not yet measured | |
+
+## Using the repository
+
+You need the machine's tools: OpenROAD-flow-scripts in `$FLOW_HOME` with the
+asap7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout, and `signoff`, the sign-off command that judges every
+level. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the lock, design, bench and mutant checks of `signoff` on the RTL,
+synthesizes and places the carrier partition, runs `signoff --early` on the
+placed partition and on the top's synthesized netlist, and holds the placed
+partition to its floorplan and scan targets with `scripts/check_floorplan.tcl`
+(and shows that the check rejects a planted fault).
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make platform` | builds the technology set-up in `build/platform` from the installed kit |
+| `make carrier-synth`, `carrier-floorplan`, `carrier-place` | one stage of the partition |
+| `make carrier-report` | cells per module, threshold mix, placed timing and a picture |
+| `make carrier-abstract` | the partition's LEF and its slow, typical and fast Liberty |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-report` | the same for the top |
+| `make function` | `signoff` lock, design and bench checks |
+
+A stage runs again only when the content of one of its inputs changes.
+`build/` is best made a link to a cache folder of your own.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | the RTL: package, wrappers, carrier partition, top |
+| `tb/` | the self-checking testbench, its reference model and the SRAM model |
+| `flow/` | technology set-up, constraints, flow settings and stage scripts of both levels |
+| `signoff/` | `signoff` configurations, locked limits and the pending list |
+| `scripts/` | the project's own checks |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | the run table and a record of each run that decided something |
