@@ -32,7 +32,7 @@ the top-level testbench. The status of each row follows the runs.
        dropped and counted in ``NO_CREDIT[k]``.
      - workload (one carrier at QPSK rate 1/4, seven at 4096-QAM, each at its
        full symbol rate), errors (a beat without a credit)
-     - open
+     - passes (bench-1)
    * - R2
      - A link registered at both ends keeps delivering for two cycles after
        the partition's two-beat buffer fills. While one carrier's
@@ -42,7 +42,7 @@ the top-level testbench. The status of each row follows the runs.
      - The ``pkt_*`` and ``rgn_*`` links to the partitions run on credits,
        and ``cfg_*`` has one access outstanding.
      - stalls (``enc_out_tready`` held low in mid-packet, every beat checked)
-     - open
+     - passes (bench-1)
    * - R3
      - At two lanes a short 4096-QAM block is read in 675 cycles, but the
        normal block after it needs 1,020 writes, so the mapper has no data
@@ -53,7 +53,7 @@ the top-level testbench. The status of each row follows the runs.
        scheduler.
      - errors (the grant is rejected and counted), workload (mixed block
        sequences keep the mapper fed)
-     - open
+     - passes (bench-1)
    * - R4
      - The last word of a short 4096-QAM column holds 6 rows, 3 cycles at two
        lanes, while the next block's first words of 12 columns need 12 reads
@@ -66,7 +66,7 @@ the top-level testbench. The status of each row follows the runs.
      - modulations (short and normal blocks back to back at 1024 and
        4096-QAM, symbols valid in every cycle of a frame), workload (the
        throughput figure)
-     - open
+     - passes (bench-1)
    * - R5
      - At two lanes a short 256-QAM block has 2,025 rows, so its last cycle
        carries the next block's first symbol on lane 1, which can belong to
@@ -75,7 +75,7 @@ the top-level testbench. The status of each row follows the runs.
      - Each lane carries its own block, modulation and scale.
      - modulations (a one-block short 256-QAM region followed by another
        modulation, checked symbol by symbol)
-     - open
+     - passes (bench-1)
    * - R6
      - The partitions leave reset two cycles after the top, so a frame
        strobe in the first cycle after the reset reaches a partition's pin
@@ -87,7 +87,7 @@ the top-level testbench. The status of each row follows the runs.
        length counts those stages.
      - reset_alone (a strobe in the first cycle after ``rst_n``, every
        carrier starts the frame), strobe
-     - open
+     - passes (bench-1)
    * - R7
      - A core reset during an AXI4-Lite read of a carrier register clears
        the request, and RVALID never rises. The stopped ``axil_aclk`` also
@@ -99,7 +99,7 @@ the top-level testbench. The status of each row follows the runs.
      - reset_alone (a core reset during a read and during a write, the
        AXI4-Lite reset alone in mid-traffic, an access in the first cycle
        after each), reset_min
-     - open
+     - passes (bench-1)
    * - R8
      - The partition estimate synthesizes to 19,000, 21,600 and 24,200
        cells for one, two and three lanes. Compared with the 24,000 placed
@@ -110,7 +110,7 @@ the top-level testbench. The status of each row follows the runs.
        measured at the first placement, and ``LANES`` is set on the
        projection and confirmed on the placed count.
      - cell report after placement
-     - open
+     - open: the projection picks one lane, but no lane count reaches 24,000 (carrier-place-2)
    * - R9
      - The block draws about 1.9 W/mm2. A top grid fed at one point per
        bump, with bumps 50 um apart, dropped 2.7% at 1.6 W/mm2 on this kit,
@@ -121,7 +121,7 @@ the top-level testbench. The status of each row follows the runs.
        rail's bumps are at most 40 um apart, and each bump feeds several
        points along the straps under its pad.
      - sign-off ir at both levels, with the top fed at its bump positions
-     - open
+     - open: not yet analysed
    * - R10
      - ``rst_n`` alone during an AXI4-Lite read that has crossed the bridge.
        The divider is held, so ``u_axil`` gets no edge during the reset.
@@ -135,7 +135,7 @@ the top-level testbench. The status of each row follows the runs.
      - reset_alone (a core reset during a read and a write, SLVERR, an
        access in the first cycle after), reset_min (in each cycle of a
        transfer between ``clk`` and ``axil_clk``), axil
-     - open
+     - passes (bench-1)
    * - R11
      - A frame gives carrier 0 more regions than its queue holds. If
        ``grant_tready`` waits for the queue, the grants of carriers 1 to 7
@@ -148,7 +148,7 @@ the top-level testbench. The status of each row follows the runs.
        ``grant_tready`` never waits for a carrier.
      - errors (a grant without a credit is rejected and counted while
        ``grant_tready`` stays high), workload
-     - open
+     - passes (bench-1)
    * - R12
      - Carrier 0 is granted a short 4096-QAM region, a normal one that the
        block-order rule rejects, and another short one. The engine still
@@ -163,7 +163,7 @@ the top-level testbench. The status of each row follows the runs.
        region.
      - errors (packets of a rejected region discarded and counted, a later
        tag closing the region)
-     - open
+     - passes (bench-1)
    * - R13
      - A region of ten normal 4096-QAM codewords gets one 1,500-byte packet.
        If the packer waits for more, no codeword is sent and the mapper runs
@@ -175,7 +175,7 @@ the top-level testbench. The status of each row follows the runs.
        within ``PAD_TIMEOUT`` cycles of its credit.
      - stalls (gaps between and inside packets, padded codewords counted,
        symbols valid through the frame)
-     - open
+     - passes (bench-1)
    * - R14
      - The engine has spent both credits of carrier 2 when ``rst_n`` clears
        its buffer. An engine that is not reset never gets those credits
@@ -188,7 +188,7 @@ the top-level testbench. The status of each row follows the runs.
        encoders must be reset with ``rst_n``, an integration rule.
      - reset_alone (the engine and scheduler models run on through a core
        reset and reload their credits), reset_min
-     - open
+     - passes (bench-1)
    * - R15
      - In scan capture (``test_mode`` 1, ``scan_en`` 0) the AXI4-Lite flops
        are clocked through the divider's bypass, earlier than in ``func`` by
@@ -199,7 +199,7 @@ the top-level testbench. The status of each row follows the runs.
      - A third timing mode, ``capture``, is checked for hold at the slow and
        fast corners, and the flow repairs hold in it.
      - the ``capture`` timing mode, hold at both corners
-     - open
+     - open: the mode is in both SDCs and passes the early check; hold is judged only after the tree
    * - M1
      - The SRAM's clock-to-output was taken as 218 ps, its Liberty figure
        without the 10% derate.
@@ -207,7 +207,7 @@ the top-level testbench. The status of each row follows the runs.
      - 240 ps is used. The read path still has about 700 ps for the bank
        multiplexer and wire.
      - placed timing at the slow corner
-     - open
+     - passes at placement (carrier-place-2), estimate
    * - M2
      - The top's estimate left out about 3,300 port buffers and the top-side
        registers of ``rgn_*`` and ``cfg_*``. The partition's 15% for the
@@ -217,18 +217,18 @@ the top-level testbench. The status of each row follows the runs.
      - The top's estimate lists the port buffers and every unit, and the
        partition allows 20% for the tree and repair.
      - cell report after placement
-     - open
+     - open: both levels are over their estimates (carrier-place-2, top-place-2)
    * - M3
      - The kit's simulation model of the SRAM ORs each write into the old
        word, so a reused half reads back as the OR of two blocks.
      - minor
      - The project's simulations use a corrected model of the macro.
      - workload and modulations, which reuse both halves
-     - open
+     - passes (bench-1)
    * - M4
      - A register on ``scan_en`` at the partition's pin would itself be in a
        chain and toggle SE during shift.
      - minor
      - ``scan_en`` and ``test_mode`` are not registered.
      - the scan shift simulation through every chain at both levels
-     - open
+     - open: the scan shift simulation is not written yet

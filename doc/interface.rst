@@ -377,7 +377,8 @@ Packing
 
 Each carrier packs the packets tagged with its current region, which is the
 oldest accepted region that it has not finished. The region's codewords
-form one byte stream of B = floor(K / 8) bytes per codeword. Each packet is
+form one byte stream of B = floor(K / 8) bytes per codeword, each byte most
+significant bit first (byte 0 of a codeword in bits 63:56 of its word 0). Each packet is
 written as a 2-byte length header (the length, high byte first) followed by
 its bytes, and may continue from one codeword into the next of the same
 region. A header never straddles two codewords: when fewer than 2 bytes are
@@ -448,20 +449,22 @@ plus and minus 63. The output is
 
     ``sym = clamp(floor(L x 2^(6-m) x scale / 32), -2048, 2047)``
 
-with the region's ``scale``. A scale of 1,024 puts the outermost level of
-every modulation at plus or minus 2,016.
+with the region's ``scale``. A scale of 1,024 puts the outermost 4096-QAM
+level at plus or minus 2,016 and the QPSK levels at plus or minus 1,024.
 
 Symbols go out in order, ``LANES`` a cycle, lane 0 first. A block boundary
 may fall between two lanes of one cycle, and each lane then carries its own
 block's modulation and scale. Within a frame every lane is valid in every
-cycle, except the frame's last cycle, whose valid lanes are 0 to v - 1.
+cycle, except the frame's last cycle, whose valid lanes are 0 to v - 1, and
+a stall that the scheduler rules prevent (section Frames).
 
 Frames
 ------
 
 A frame is the accepted regions of a carrier from one with ``last`` set up to
 the next one with ``last`` set. The carrier starts a frame on a frame strobe
-when the frame's first block is written and ready. Its first symbol is on
+when the frame's first block is written and ready, which it is at most 64
+cycles after the block's last coded word is taken on ``enc_in<k>_*``. Its first symbol is on
 lane 0 with ``sym<k>_sof`` high in cycle ``SOF_LATENCY`` (8), counting the
 cycle in which ``frame_strobe`` is high as cycle 0, on every carrier in the
 same cycle. The frame's regions follow without a gap until the end of its
@@ -562,7 +565,8 @@ data of a write in the same cycle, so ``AWREADY`` and ``WREADY`` rise together.
      - ``STATUS``
      - RO
      - 0
-     - bits 2:0 regions queued, bit 4 frame in progress
+     - bits 2:0 regions accepted and not yet packed, the current one
+       included; bit 4 frame in progress
    * - 2
      - ``CODEWORDS``
      - counter
