@@ -68,7 +68,9 @@ flow_results = $(FLOW_BUILD)/$(1)/results/asap7/dlfb_$(1)/base
 
 # Run OpenROAD-flow-scripts for a level. The don't-use list goes on the
 # command line, because the kit's platform file would replace it otherwise.
-flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's steps run one at a time even under make -j, since each reads
+# the result of the one before.
+flow_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/$(1) \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(FLOW_PLATFORM)/lists/dont_use.txt)"

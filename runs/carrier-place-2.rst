@@ -19,6 +19,11 @@ south port flops fill the south band. The M5 straps run north to south.
     worst slack max 4.53
     worst slack min -12.98
 
+In the ``shift`` and ``capture`` modes, at 10 ns, setup is met with +8,734 ps
+at the worst endpoint and hold reads -11.3 ps before repair. OpenSTA passes
+no clock through a clock gate whose test pin is held at 1, so in those modes
+it leaves the flops behind the gates untimed; ``signoff`` times them.
+
 Hold (-13.0 ps) is before hold repair, which comes with the clock tree. The
 worst setup path left is a partition output flop to ``cfg_rdata`` at +4.5 ps.
 

@@ -29,6 +29,9 @@ placement converged.
     worst slack max 85.62
     worst slack min 0.48
 
+In ``shift`` and ``capture`` no setup path fails either (worst +942 ps, on
+the ``rst_n`` bound), and hold reads +0.56 ps.
+
 The worst setup path is ``enc_out6_tready`` from the south pin to carrier 6
 in the north row: 400 ps outside, 205 ps of wire and buffer across the south
 row, and 280 ps inside the partition from its abstract.
