@@ -1,7 +1,7 @@
 Focsani-DLFB integration
 ========================
 
-Focsani-DLFB (``dlfb_top``) is a hard block of about 520 x 347 um that
+Focsani-DLFB (``dlfb_top``) is a hard block of about 552 x 368 um that
 builds the downlink frames of eight carriers. It contains eight copies of
 the carrier partition ``dlfb_carrier`` under a top of shared logic. You
 connect it to the packet engine and the scheduler on its north edge, to

@@ -437,8 +437,11 @@ Floorplan
      south pins: groups of carriers 0 to 7, west to east
      west: rx_clk, rx_rst_n, rx_in        east: rx_out
 
-The die is a 3:2 rectangle of about 520 x 347 um (180,440 um2). The eight
-partitions stand in two rows of four, each about 120 x 153 um. Column j holds
+The die is a 3:2 rectangle, planned at about 520 x 347 um (180,440 um2). The
+eight partitions stand in two rows of four, each planned at about 120 x 153
+um. The first placement (runs top-place-1 and carrier-place-2) gave
+partitions of 127.9 x 162.5 um and a die of 551.7 x 367.7 um, because the
+partition synthesized to more cells than estimated. Column j holds
 carrier 2j in the north row and carrier 2j + 1 in the south row, so both
 carrier groups of a column lie directly below it on the south edge, in
 carrier order. The outline is fixed at RTL freeze.
@@ -607,31 +610,35 @@ covers the skew between the top's tree and the partitions' own trees. The
 top's ``clk`` tree is balanced against the partitions' insertion delay as
 their views give it.
 
-The partitions are signed off on their own, with one budget on every port.
-A partition keeps 150 ps for its side of a port, which covers the port
-flop's clock-to-output or setup, its port buffer, and the port flop's offset
-from the mean clock arrival (at most 30 ps). Every partition port therefore
-has 1000 - 30 - 150 = 820 ps outside, with a minimum of 0, in every mode.
-The top's share of each path follows.
+The partitions are signed off on their own. On the links to the top, a
+partition keeps 150 ps for its side of a port, which covers the port flop's
+clock-to-output or setup, its port buffer, and the port flop's offset from
+the mean clock arrival (at most 30 ps), so a link port has 1000 - 30 - 150 =
+820 ps outside. The encoder and symbol pins reach the top's south pins
+through wire alone, so the top keeps 150 ps for that wire and its port
+buffer, and the partition sees the top's own budget plus 150 ps outside. The
+first placement showed why: the encoder streams' ``tready`` and ``tvalid``
+enable about 70 flops each inside the partition and cannot do it in 150 ps.
+Every budget has a minimum of 0 and holds in every mode.
 
-.. list-table:: Top's share of the paths through a partition port
+.. list-table:: Budgets through a partition port
    :header-rows: 1
 
    * - path
-     - top's share
-     - estimate used
+     - outside the partition
+     - inside the partition
    * - link between a top flop and a partition pin
      - 820 ps
-     - about 200 ps
-   * - partition pin to an ``enc_out<k>_*`` pin, or ``tready`` back
-     - 570 - 150 = 420 ps
-     - about 120 ps
-   * - ``enc_in<k>_*`` pin to the partition pin, or ``tready`` back
-     - 520 - 150 = 370 ps
-     - about 120 ps
-   * - partition pin to a ``sym<k>_*`` pin
-     - 520 - 150 = 370 ps
-     - about 120 ps
+     - 150 ps
+   * - ``enc_out_*``, both directions
+     - 400 + 150 = 550 ps
+     - 1000 - 30 - 550 = 420 ps
+   * - ``enc_in_*``, both directions
+     - 450 + 150 = 600 ps
+     - 370 ps
+   * - ``sym_*``
+     - 450 + 150 = 600 ps
+     - 370 ps
 
 A carrier group's estimate is a buffer in the mid channel, the unbuffered M7
 wire across the south row (153 um, about 1.9 kohm and 22 fF, about 20 ps)
