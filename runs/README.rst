@@ -63,3 +63,12 @@ the routed layout.
      - 
      - 
      - 9 of 9 runs pass, 1000 symbols per lane per 1,000 cycles
+   * - mutants-1
+     - top RTL
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30 over all modules, 18 of 20 in control logic

@@ -2233,6 +2233,17 @@ module dlfb_tb;
     reg_check(carrier_register(3, CREG_PAD_TIMEOUT), 51, "PAD_TIMEOUT[3] after strobe 1110");
     reg_write(carrier_register(3, CREG_PAD_TIMEOUT), 32'h0000_00EE, 4'h1);
     reg_check(carrier_register(3, CREG_PAD_TIMEOUT), 32'hEE, "PAD_TIMEOUT[3] after strobe 0001");
+    reg_write(carrier_register(3, CREG_PAD_TIMEOUT), 32'h0000_0011, 4'h0);
+    reg_check(carrier_register(3, CREG_PAD_TIMEOUT), 32'hEE, "PAD_TIMEOUT[3] after strobe 0000");
+
+    // alternate strobes across the carriers, so each write follows one with other strobes
+    for (int k = 0; k < CARRIERS; k++) begin
+      reg_write(carrier_register(k, CREG_PAD_TIMEOUT), 32'h0000_0040 + k, k % 2 == 0 ? 4'h1 : 4'h0);
+    end
+    for (int k = 0; k < CARRIERS; k++) begin
+      value = k % 2 == 0 ? 32'h40 + k : (k == 3 ? 32'hEE : k * 17);
+      reg_check(carrier_register(k, CREG_PAD_TIMEOUT), value, $sformatf("PAD_TIMEOUT[%0d] after alternate strobes", k));
+    end
 
     // a write and a read in one cycle: the write goes first
     $display("[%0d] registers: write and read in one cycle", cycle);
@@ -2275,6 +2286,91 @@ module dlfb_tb;
     reg_check(REG_BOUNDARY + 12'h10, 0, "BOUNDARY[4]");
     wait_cycles(20);
     check_counters("registers");
+
+    // region sizes near the 24-bit frame length, then a core reset clears them
+    $display("[%0d] registers: region sizes near the frame length limit", cycle);
+    registers_large_regions();
+    $display("[%0d] registers: rst_n with regions queued", cycle);
+    min_core_reset();
+    wait_cycles(20);
+    check_reset_values();
+  endtask
+
+  // region size probes
+  int size_probes_accepted;
+  int size_probes_rejected;
+
+  // Send one grant and compare the verdict and BOUNDARY with the model
+  task automatic probe_region_size(int carrier, int modulation, bit short_block, int codewords, bit last,
+                                   string label);
+    region_t region;
+    int reason;
+    region.carrier = carrier;
+    region.tag = next_tag[carrier];
+    region.last = last;
+    region.modulation = modulation;
+    region.rate = 3;
+    region.short_block = short_block;
+    region.codewords = codewords;
+    region.scale = 1024;
+    reason = grants.check(region, 1);
+    if (reason == 0) begin
+      size_probes_accepted++;
+    end else begin
+      size_probes_rejected++;
+    end
+    void'(plan_region(carrier, modulation, 3, short_block, codewords, 1024, last, FILL_NONE));
+    expect_grant(carrier, reason, label);
+    reg_check(REG_BOUNDARY + 12'(4 * carrier), 32'(grants.boundary[carrier]),
+              $sformatf("BOUNDARY[%0d] after %s", carrier, label));
+  endtask
+
+  // Products of codewords and rows that reach the high bits, each compared with FRAME_LEN at its
+  // exact value. PAD_TIMEOUT is 0 and no packet is sent, so the accepted regions stay queued.
+  task automatic registers_large_regions();
+    int modulation [CARRIERS] = '{0, 1, 2, 3, 4, 5, 0, 5};
+    bit short_block [CARRIERS] = '{0, 0, 0, 0, 0, 0, 1, 1};
+    int codewords [CARRIERS] = '{517, 768, 1553, 2071, 2589, 3106, 2071, 4094};
+    longint symbols;
+    longint room;
+    int fit;
+    int pick_modulation;
+    bit pick_short;
+    size_probes_accepted = 0;
+    size_probes_rejected = 0;
+    for (int k = 0; k < CARRIERS; k++) begin
+      set_pad_timeout(k, 0);
+    end
+
+    // one codeword too many, exactly the frame, then nothing more fits
+    for (int k = 0; k < CARRIERS; k++) begin
+      symbols = longint'(codewords[k]) * block_symbols(short_block[k], modulation[k]);
+      set_frame_len(k, int'(symbols));
+      probe_region_size(k, modulation[k], short_block[k], codewords[k] + 1, 0, "one codeword over FRAME_LEN");
+      probe_region_size(k, modulation[k], short_block[k], codewords[k], 0, "a region of exactly FRAME_LEN");
+      probe_region_size(k, 5, 1, 1, 1, "a region past a full frame");
+    end
+
+    // the largest frame, filled near its end from random modulations
+    for (int k = 0; k < CARRIERS; k++) begin
+      set_frame_len(k, 24'hFF_FFFF);
+      for (int round = 0; round < 3; round++) begin
+        pick_modulation = random_range(0, 5);
+        pick_short = random_percent(50);
+        room = grants.frame_len[k] - grants.boundary[k];
+        fit = int'(room / block_symbols(pick_short, pick_modulation));
+        if (fit >= 4095) begin
+          probe_region_size(k, pick_modulation, pick_short, 4095 - random_range(0, 1500), 0, "a large region");
+          continue;
+        end
+        probe_region_size(k, pick_modulation, pick_short, fit + 1, 0, "one codeword over the rest of the frame");
+        if (fit >= 1) begin
+          probe_region_size(k, pick_modulation, pick_short, fit, 0, "the rest of the frame");
+        end
+      end
+    end
+    $display("[%0d] registers: %0d large regions accepted, %0d rejected", cycle, size_probes_accepted,
+             size_probes_rejected);
   endtask
 
   // Run 5: error and limit cases
@@ -2485,6 +2581,32 @@ module dlfb_tb;
     check_counters("errors after the frame");
   endtask
 
+  // every carrier: a stale packet, one too long for its region and a short one, then a pad on timeout
+  task automatic errors_every_carrier();
+    int tag;
+    int dropped_long;
+    int discarded;
+    $display("[%0d] errors: counter events on every carrier", cycle);
+    for (int k = 0; k < CARRIERS; k++) begin
+      tag = plan_region(k, 5, 0, 1, 1, 1024, 1, FILL_NONE);
+      send_packet(make_packet(k, tag - 1, 40 + k));
+      send_packet(make_packet(k, tag, 600));
+      send_packet(make_packet(k, tag, 100 + k));
+    end
+    wait_cycles(1200);
+    strobe();
+    wait_frames_done(4000);
+    wait_quiet(2000);
+    for (int k = 0; k < CARRIERS; k++) begin
+      packer[k].pending_counts(dropped_long, discarded);
+      if (dropped_long == 0 || discarded == 0 || packer[k].padded == 0 || model_codewords[k] == 0 ||
+          model_frames[k] == 0) begin
+        fail($sformatf("bench: carrier %0d leaves a counter without events", k));
+      end
+    end
+    check_counters("errors on every carrier");
+  endtask
+
   task automatic test_errors();
     power_on();
     set_encoders(16, 0, 0);
@@ -2499,6 +2621,7 @@ module dlfb_tb;
     errors_malformed();
     errors_close_carrier1();
     errors_drain();
+    errors_every_carrier();
   endtask
 
   // Run 6: every modulation at both block sizes, several scales, boundaries between lanes
@@ -2635,6 +2758,8 @@ module dlfb_tb;
   // Run 8: pass-through bus
 
   task automatic test_passthru();
+    int in_before;
+    int out_before;
     power_on();
     rx_traffic = 1;
     rx_valid_percent = 100;
@@ -2653,6 +2778,26 @@ module dlfb_tb;
     $display("rx beats in %0d out %0d", rx_beats_in, rx_beats_out);
     if (rx_beats_out == 0 || rx_beats_in - rx_beats_out > 3) begin
       fail($sformatf("pass-through took %0d beats and gave %0d", rx_beats_in, rx_beats_out));
+    end
+
+    // a long pass-through reset under full traffic: nothing goes out and nothing is taken while it lasts
+    $display("[%0d] passthru: rx_rst_n for 24 cycles", cycle);
+    rx_traffic = 1;
+    rx_valid_percent = 100;
+    repeat (20) @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    repeat (24) @(negedge rx_clk);
+    rx_rst_n = 1'b1;
+    repeat (12) @(negedge rx_clk);
+    in_before = rx_beats_in;
+    out_before = rx_beats_out;
+    repeat (200) @(negedge rx_clk);
+    rx_traffic = 0;
+    wait_cycles(20);
+    $display("rx beats in %0d out %0d after the long reset", rx_beats_in - in_before, rx_beats_out - out_before);
+    if (rx_beats_out - out_before < 190 || (rx_beats_in - in_before) - (rx_beats_out - out_before) > 3) begin
+      fail($sformatf("pass-through took %0d beats and gave %0d after rx_rst_n", rx_beats_in - in_before,
+                     rx_beats_out - out_before));
     end
   endtask
 

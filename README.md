@@ -27,6 +27,7 @@ parasitics. Each names the run in `runs/` that made it.
 | | | top placed WNS 0 ps (worst +85.6 ps), func | top-place-2 |
 | sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 | bench-1 |
 | bench runs on the RTL | all pass | 9 of 9 | bench-1 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | mutants-1 |
 | cells per partition | about 24,000 placed | 30,171 synthesized, 29,947 placed before the clock tree | carrier-place-2 |
 | cells of the top's own logic | about 16,000 placed | 16,515 synthesized, 24,822 placed | top-place-2 |
 | partition utilization | 52% | 52% at floorplan and placement | carrier-place-2 |
