@@ -11,6 +11,7 @@ all: carrier-place top-synth
 # Flow stages of both levels
 include flow/flow.mk
 include flow/top.mk
+include flow/checks.mk
 
 # Function checks on the RTL, mutants included
 function:
@@ -40,7 +41,7 @@ check-floorplan-fault: carrier-place
 	fi
 
 # Everything that runs on each landing
-ci: function early-carrier early-top check-floorplan check-floorplan-fault
+ci: function early-carrier early-top check-floorplan check-floorplan-fault scan-sim scan-sim-fault four-state four-state-fault
 
 clean:
 	rm -rf build/*

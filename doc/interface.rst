@@ -244,7 +244,9 @@ All ports but ``rx_*`` belong to ``clk`` (the AXI4-Lite ports to
      - scan chains 0 to 7 on ``clk``, 8 and 9 on ``rx_clk``
 
 A transfer on a valid/ready port happens at a rising edge where both are
-high. The ``axil_*`` ports follow AXI4-Lite, the ``pkt_*``, ``grant_*``,
+high. As in AXI, the last, user, response and data outputs of a port are
+defined only while its valid is high; only ``sym<k>_i`` and ``sym<k>_q`` are
+0 while their lane is not valid. The ``axil_*`` ports follow AXI4-Lite, the ``pkt_*``, ``grant_*``,
 ``enc_out<k>_*`` and ``enc_in<k>_*`` ports AXI4-Stream.
 
 Packet port

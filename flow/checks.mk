@@ -1,0 +1,35 @@
+# Project checks
+
+.PHONY: scan-sim scan-sim-fault four-state four-state-fault
+
+# Scan shift through every chain of the placed partition
+scan-sim: carrier-place
+	scripts/scan_shift_sim
+
+# The scan check must reject a netlist with one flop taken out of a chain
+scan-sim-fault: scan-sim
+	@mkdir -p build/scan_sim/fault
+	SCAN_DB=$(CARRIER_PLACED_ODB) FAULT_NETLIST=build/scan_sim/fault/fault.v \
+	  openroad -exit -no_init -threads 1 scripts/plant_scan_fault.tcl
+	@if SCAN_WORK=build/scan_sim/fault scripts/scan_shift_sim build/scan_sim/fault/fault.v; then \
+	  echo "scan-sim-fault: the check passed a broken chain"; exit 1; \
+	elif grep -q '^chain [0-9]*: .*FAIL' build/scan_sim/fault/sim.log; then \
+	  echo "scan-sim-fault: the check rejected the broken chain, as it must"; \
+	else \
+	  echo "scan-sim-fault: the check failed without naming a chain"; exit 1; \
+	fi
+
+# No control output unknown after the resets, on the RTL
+four-state:
+	scripts/four_state_sim
+
+# The four-state check must name axil_bvalid once its reset is removed
+four-state-fault: four-state
+	scripts/plant_reset_fault build/four_state/fault
+	@if FOUR_STATE_WORK=build/four_state/fault scripts/four_state_sim build/four_state/fault/rtl; then \
+	  echo "four-state-fault: the check passed an unreset valid flop"; exit 1; \
+	elif grep -q '^four_state: axil_bvalid unknown' build/four_state/fault/sim.log; then \
+	  echo "four-state-fault: the check rejected the unreset valid flop, as it must"; \
+	else \
+	  echo "four-state-fault: the check did not name axil_bvalid"; exit 1; \
+	fi
