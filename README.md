@@ -54,8 +54,12 @@ The test command, which CI runs through `.ci/run`, is
 It runs the lock, design, bench and mutant checks of `signoff` on the RTL,
 synthesizes and places the carrier partition, runs `signoff --early` on the
 placed partition and on the top's synthesized netlist, and holds the placed
-partition to its floorplan and scan targets with `scripts/check_floorplan.tcl`
-(and shows that the check rejects a planted fault).
+partition to its floorplan and scan targets with `scripts/check_floorplan.tcl`,
+shifts a pattern through every scan chain of the placed partition
+(`scripts/scan_shift_sim`), and runs a four-state Icarus simulation of the
+whole RTL in which no control output may be unknown after the resets
+(`scripts/four_state_sim`). Each of the three project checks is also run on
+a planted fault, which it must reject.
 
 Other targets:
 
