@@ -9,7 +9,7 @@ FLOW_ROOT := $(abspath .)
 FLOW_BUILD := $(FLOW_ROOT)/build
 FLOW_PLATFORM := $(FLOW_BUILD)/platform
 FLOW_LEVELS := carrier top
-flow_stages_carrier := synth floorplan place
+flow_stages_carrier := synth floorplan place cts grt
 flow_stages_top := synth
 
 # Results that other targets and the sign-off configurations read
@@ -43,6 +43,9 @@ carrier_synth_inputs = rtl/dlfb_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
 carrier_floorplan_inputs = flow/carrier/outline.tcl flow/carrier/floorplan.tcl \
   flow/carrier/pdn.tcl flow/common/scan_swap.tcl flow/common/check_design.tcl
 carrier_place_inputs = flow/common/scan_stitch.tcl flow/common/check_design.tcl
+carrier_cts_inputs = flow/carrier/pre_cts.tcl flow/carrier/post_cts.tcl \
+  $(FLOW_PLATFORM)/lists/clock_buffers.txt
+carrier_grt_inputs = flow/carrier/pre_grt.tcl
 
 # Inputs of each stage of the top
 top_inputs = flow/top/config.mk flow/top/dlfb_top.sdc \
@@ -54,8 +57,12 @@ top_synth_inputs = rtl/dlfb_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
 flow_result_synth = 1_synth.odb
 flow_result_floorplan = 2_floorplan.odb
 flow_result_place = 3_place.odb
+flow_result_cts = 4_cts.odb
+flow_result_grt = 5_1_grt.odb
 flow_previous_floorplan = synth
 flow_previous_place = floorplan
+flow_previous_cts = place
+flow_previous_grt = cts
 
 # OpenROAD-flow-scripts steps of each stage. The top stops at the netlist
 # until the partition's abstract exists, since its database links the block.
@@ -63,6 +70,8 @@ flow_steps_synth = do-yosys-canonicalize do-yosys do-1_synth
 flow_steps_top_synth = do-yosys-canonicalize do-yosys
 flow_steps_floorplan = do-floorplan
 flow_steps_place = do-place
+flow_steps_cts = do-cts
+flow_steps_grt = do-grt
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/dlfb_$(1)/base
 

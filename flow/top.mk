@@ -8,7 +8,9 @@ CARRIER_ABSTRACT_CORNERS := slow typical fast
 TOP_PLACED_ODB := build/top/results/asap7/dlfb_top/base/3_place.odb
 
 # Carrier partition abstract, from the partition's latest stage
-carrier_abstract_stage := $(lastword $(flow_stages_carrier))
+# Take the abstract from the placed partition until its routed database
+# exists; the clock tree stage does not yet close hold
+carrier_abstract_stage := place
 carrier_abstract_source := $(basename $(flow_result_$(carrier_abstract_stage)))
 carrier_abstract_views := $(CARRIER_ABSTRACT)/dlfb_carrier.lef \
   $(foreach corner,$(CARRIER_ABSTRACT_CORNERS),$(CARRIER_ABSTRACT)/dlfb_carrier_$(corner).lib)

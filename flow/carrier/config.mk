@@ -56,3 +56,19 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.t
 export SCAN_CHAINS = clk 8
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/check_design.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/check_design.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/carrier/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list $(filter BUFx12_%,$(file < $(PLATFORM_DIR)/lists/clock_buffers.txt))
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/carrier/post_cts.tcl
+export CARRIER_SDC = $(SDC_FILE)
+# Margins in ps, to be replaced by figures from correlation with sign-off.
+# Setup covers the gap between estimated and extracted wires, and hold the
+# few ps that the block loses in the top's flat timing.
+export CARRIER_SETUP_MARGIN = 10
+export CARRIER_HOLD_MARGIN = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/carrier/pre_grt.tcl

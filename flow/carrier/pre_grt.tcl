@@ -1,0 +1,7 @@
+# Global route set-up
+
+# Give the stage's timing repair the partition's margins. They are set here
+# and not in the design settings, because the floorplan's setup repair would
+# read them too.
+set ::env(SETUP_SLACK_MARGIN) $::env(CARRIER_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(CARRIER_HOLD_MARGIN)
