@@ -72,3 +72,12 @@ the routed layout.
      -
      -
      - 29 of 30 over all modules, 18 of 20 in control logic
+   * - carrier-cts-1
+     - partition
+     - clock tree; global route stopped
+     - +1.6
+     - 0
+     - -16.6 (slow), -21.1 (fast) after repair
+     - 3,905, not converged
+     - not routed
+     - 11,306 cells
