@@ -66,11 +66,12 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make platform` | builds the technology set-up in `build/platform` from the installed kit |
-| `make carrier-synth`, `carrier-floorplan`, `carrier-place` | one stage of the partition |
+| `make carrier-synth`, `carrier-floorplan`, `carrier-place`, `carrier-cts`, `carrier-grt` | one stage of the partition (the last two do not close yet) |
 | `make carrier-report` | cells per module, threshold mix, placed timing and a picture |
 | `make carrier-abstract` | the partition's LEF and its slow, typical and fast Liberty |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-report` | the same for the top |
-| `make function` | `signoff` lock, design and bench checks |
+| `make function` | `signoff` lock, design, bench and mutant checks |
+| `make scan-sim`, `four-state` | the scan shift and four-state simulations |
 
 A stage runs again only when the content of one of its inputs changes.
 `build/` is best made a link to a cache folder of your own.
