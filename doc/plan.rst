@@ -508,10 +508,19 @@ its inputs need few hold buffers. Four macros and their channels take 107 um
 of the 126 um core width, and the two rows 93 um of the height. The SRAMs
 block M1 to M4, so only M5 crosses them, north to south. The 8.6 um gap
 between the rows is the array's only east-west path, which the bank
-multiplexers and the clock tree use. The column word queues, the gather, the
-mapper lanes and the south port registers sit in the south band next to the
-south pins. The packer's 64-bit stream to ``enc_out_*`` crosses the array on
-M5.
+multiplexers and the clock tree use. The write side (``u_ilv_wr``), the
+column word queues, the gather, the mapper lanes and the south port
+registers sit in the south band next to the south pins, because the write
+side takes the encoder's returning words from ``enc_in_*``. The packer's
+64-bit stream to ``enc_out_*`` crosses the array on M5.
+
+The partition's own logic outside its units goes to the band of the units
+and pins that it connects to, so the encoder input buffer goes south and
+the output skid register stays north. Every port register is placed next
+to its pin before global placement and held there while the logic behind
+it is placed, and each port buffer is moved to its pin afterwards. The
+scan chains are stitched again in the final flop order, so that no port
+register drives a scan link across the partition.
 
 .. list-table:: Partition pins, ``LANES`` = 2
    :header-rows: 1

@@ -41,8 +41,9 @@ carrier_inputs = flow/carrier/config.mk flow/carrier/dlfb_carrier.sdc \
 carrier_synth_inputs = rtl/dlfb_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
   $(sort $(wildcard rtl/carrier/*.sv))
 carrier_floorplan_inputs = flow/carrier/outline.tcl flow/carrier/floorplan.tcl \
-  flow/carrier/pdn.tcl flow/common/scan_swap.tcl flow/common/check_design.tcl
+  flow/carrier/port_flops.tcl flow/carrier/pdn.tcl flow/common/scan_swap.tcl flow/common/check_design.tcl
 carrier_place_inputs = flow/common/scan_stitch.tcl flow/common/check_design.tcl \
+  flow/carrier/port_flops.tcl flow/carrier/pre_global_place.tcl flow/carrier/post_global_place.tcl \
   flow/top/fence_members.tcl flow/carrier/post_place.tcl
 carrier_cts_inputs = flow/carrier/pre_cts.tcl flow/carrier/post_cts.tcl flow/common/clock_balance.tcl \
   $(FLOW_PLATFORM)/lists/clock_buffers.txt

@@ -54,7 +54,8 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/common/check_design.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = clk 8
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/check_design.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/carrier/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/carrier/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/fence_members.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/carrier/post_place.tcl
 

@@ -61,32 +61,7 @@ set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $south -region bottom:*
 puts "floorplan: [llength $north] pins north, [llength $south] pins south"
 
-# Find the flop behind a pin's net, through at most two buffers or inverters
-proc port_flop {net direction depth} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set io [$iterm getIoType]
-    if {($direction eq "INPUT" && $io ne "INPUT") || ($direction eq "OUTPUT" && $io ne "OUTPUT")} continue
-    if {[string match SDFH* $master]} {
-      if {[[$iterm getMTerm] getName] in {D QN}} {
-        return $inst
-      }
-      continue
-    }
-    if {$depth > 0 && [regexp {^(BUF|INV)} $master]} {
-      set pin [expr {$direction eq "INPUT" ? "Y" : "A"}]
-      set next [[$inst findITerm $pin] getNet]
-      if {$next ne "NULL"} {
-        set found [port_flop $next $direction [expr {$depth - 1}]]
-        if {$found ne ""} {
-          return $found
-        }
-      }
-    }
-  }
-  return ""
-}
+source $::env(PROJECT_ROOT)/flow/carrier/port_flops.tcl
 
 # Collect each edge's port flops, since every port but the scan controls
 # is registered next to its pin
@@ -103,28 +78,94 @@ foreach side {north south} {
 }
 
 # Count the cells that sit north and south of the array: the link-side
-# units, the partition's own glue logic, which serves the links, and the
-# north port flops, and the read side, the mapper and the south port flops.
-# Only the SRAM wrappers and the write side stay free, in the channels and
-# the gap.
+# units and the north port flops, and the write and read sides, the mapper
+# and the south port flops. Only the SRAM wrappers stay free, in the
+# channels and the gap.
 set band_units {
   north {u_packer u_ingress u_regions u_regs}
-  south {u_ilv_rd u_mapper u_symbols}
+  south {u_ilv_wr u_ilv_rd u_mapper u_symbols}
 }
-set band_members {north {} south {}}
-set south_flops [dict get $port_flops south]
+set side_of {}
+set glue {}
+foreach side {north south} {
+  foreach flop [dict get $port_flops $side] {
+    dict set side_of [$flop getName] $side
+  }
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
   set name [$inst getName]
+  if {[dict exists $side_of $name]} continue
   set unit [lindex [split $name /] 0]
-  if {$inst in $south_flops} continue
-  if {$unit in [dict get $band_units south]} {
-    dict lappend band_members south $inst
-  } elseif {$unit in [dict get $band_units north] || ![string match u_*/* $name]} {
+  foreach side {north south} {
+    if {$unit in [dict get $band_units $side]} {
+      dict set side_of $name $side
+    }
+  }
+  if {![string match u_*/* $name]} {
+    lappend glue $inst
+  }
+}
+
+# Give the partition's own glue logic the side of most of its neighbours,
+# so that the encoder input buffer goes south with the write side that it
+# feeds, and the output skid stays north with the packer. Pins count as
+# neighbours on their edge, and wide nets such as clocks and resets are
+# left out.
+foreach name $south {
+  dict set side_of PIN:$name south
+}
+foreach name $north {
+  dict set side_of PIN:$name north
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  set changed 0
+  foreach inst $glue {
+    if {[dict exists $side_of [$inst getName]]} continue
+    set votes {north 0 south 0}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 16} continue
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {[dict exists $side_of $other_name]} {
+          dict incr votes [dict get $side_of $other_name]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        dict incr votes [dict get $side_of PIN:[$bterm getName]]
+      }
+    }
+    set north_votes [dict get $votes north]
+    set south_votes [dict get $votes south]
+    if {$north_votes != $south_votes} {
+      dict set side_of [$inst getName] [expr {$north_votes > $south_votes ? "north" : "south"}]
+      incr changed
+    }
+  }
+  if {$changed == 0} break
+}
+
+# Leave the glue that no neighbour decides in the north band, next to the
+# link ports that most of it serves
+set band_members {north {} south {}}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  set name [$inst getName]
+  if {[dict exists $side_of $name]} {
+    dict lappend band_members [dict get $side_of $name] $inst
+  } elseif {![string match u_*/* $name]} {
     dict lappend band_members north $inst
   }
 }
-dict lappend band_members south {*}$south_flops
+set glue_south 0
+foreach inst $glue {
+  if {[dict exists $side_of [$inst getName]] && [dict get $side_of [$inst getName]] eq "south"} {
+    incr glue_south
+  }
+}
+puts "floorplan: [llength $glue] glue cells, $glue_south of them south"
 set north_cells [llength [dict get $band_members north]]
 set south_cells [llength [dict get $band_members south]]
 

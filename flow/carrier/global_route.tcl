@@ -5,9 +5,9 @@ load_design 4_cts.odb 4_cts.sdc
 source $::env(PROJECT_ROOT)/flow/carrier/pre_grt.tcl
 
 # Route with the overflow allowed, so that the result can be read. The
-# stock stage repairs and reroutes incrementally after the route, which ran
-# over half an hour in its congestion iterations here and then stops on the
-# leftover overflow; timing is repaired on the routed database instead.
+# stock stage's incremental reroutes ran over half an hour here while
+# overflow was left, and then stopped on it in the power recovery step,
+# which this stage leaves out.
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
@@ -16,6 +16,39 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+
+# Repair slew, setup and hold on the routed wires, with the same margins
+# and buffer limit as after the tree. Each step is legalized and its moved
+# nets rerouted before the next, as in the stock stage.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -setup_margin $::env(CARRIER_SETUP_MARGIN) \
+  -hold_margin $::env(CARRIER_HOLD_MARGIN) -max_buffer_percent 30 -verbose
+detailed_placement
+check_placement -verbose
+
+# Route again from the start. An incremental route after the repairs left
+# 917 overflow around the crowded link pins, where the first route had
+# none.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Report the slack after repair
+estimate_parasitics -global_routing
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 1 -format end
+  report_checks -path_delay min -scenes $scene -group_path_count 1 -format end
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

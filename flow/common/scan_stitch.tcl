@@ -68,6 +68,10 @@ foreach {clock count} $::env(SCAN_CHAINS) {
       error "scan_stitch: no scan_in\[$chain\] or scan_out\[$chain\] port"
     }
     set previous [$scan_in getNet]
+    set loads [lsearch -all -inline -not -exact [lmap iterm [$previous getITerms] {$iterm getInst}] ""]
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      set previous [[[lindex $loads 0] findITerm Y] getNet]
+    }
     foreach flop $order {
       set si [$flop findITerm SI]
       $si disconnect
@@ -75,7 +79,8 @@ foreach {clock count} $::env(SCAN_CHAINS) {
       set previous [[$flop findITerm QN] getNet]
     }
 
-    # Trace scan_out back through buffers to the tie cell that holds it low
+    # Trace scan_out back through buffers to the tie cell that holds it low,
+    # or to the last flop of a chain stitched before
     set feeders {}
     set net [$scan_out getNet]
     while {1} {
@@ -88,8 +93,9 @@ foreach {clock count} $::env(SCAN_CHAINS) {
       if {$driver eq ""} {
         error "scan_stitch: scan_out\[$chain\] has no driver to replace"
       }
-      lappend feeders $driver $net
       set master [[$driver getMaster] getName]
+      if {[string match SDFH* $master]} break
+      lappend feeders $driver $net
       if {[string match TIE* $master]} break
       if {![string match BUF* $master]} {
         error "scan_stitch: scan_out\[$chain\] is driven by [$driver getName] ($master), not a constant"
@@ -97,8 +103,14 @@ foreach {clock count} $::env(SCAN_CHAINS) {
       set net [[$driver findITerm A] getNet]
     }
 
-    # Hand scan_out over to the last flop, and remove the feeders nothing else reads
-    $scan_out connect $previous
+    # Hand scan_out over to the last flop, and remove the feeders nothing else
+    # reads. A chain stitched before keeps its port buffer.
+    if {[string match SDFH* $master] && [llength $feeders]} {
+      [[lindex $feeders end-1] findITerm A] connect $previous
+      set feeders {}
+    } else {
+      $scan_out connect $previous
+    }
     foreach {feeder net} $feeders {
       if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} break
       odb::dbInst_destroy $feeder
