@@ -46,6 +46,7 @@ carrier_place_inputs = flow/common/scan_stitch.tcl flow/common/check_design.tcl 
   flow/carrier/port_flops.tcl flow/carrier/pre_global_place.tcl flow/carrier/post_global_place.tcl \
   flow/top/fence_members.tcl flow/carrier/post_place.tcl
 carrier_cts_inputs = flow/carrier/pre_cts.tcl flow/carrier/post_cts.tcl flow/common/clock_balance.tcl \
+  flow/common/scan_stitch.tcl \
   $(FLOW_PLATFORM)/lists/clock_buffers.txt
 carrier_grt_inputs = flow/carrier/pre_grt.tcl flow/carrier/global_route.tcl
 carrier_route_inputs = $(wildcard flow/carrier/*route*.tcl)
@@ -81,7 +82,12 @@ flow_steps_place = do-place
 flow_steps_cts = do-cts
 flow_steps_grt = do-grt
 flow_steps_carrier_grt = run RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-flow_steps_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing stops after 24 iterations. A route that has not
+# converged by then is finished as it stands, so that its violations are
+# read, rather than run to the stock limit of 64.
+ROUTE_ITERATIONS ?= 24
+flow_steps_route = DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) \
+  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 flow_steps_final = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/dlfb_$(1)/base
@@ -115,6 +121,27 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(flow_stages_$(level)),\
   $(eval $(call flow_stage,$(level),$(stage)))))
+
+# Timing ECO of the routed partition, timed from its own extraction, in a
+# flow variant of its own, then the finishing steps again on its result
+CARRIER_ECO_RESULTS := $(call flow_results,carrier)/../eco
+.PHONY: carrier-eco
+carrier-eco: $(FLOW_BUILD)/carrier/stamps/eco.done
+
+$(FLOW_BUILD)/carrier/stamps/eco.sum: flow-force $(FLOW_BUILD)/carrier/stamps/final.done
+	$(call flow_sum,$(carrier_inputs) flow/carrier/eco.tcl $(call flow_results,carrier)/6_final.odb)
+
+$(FLOW_BUILD)/carrier/stamps/eco.done: $(FLOW_BUILD)/carrier/stamps/eco.sum
+	@echo "carrier-eco: running"
+	@date +%s > $(@D)/eco.start
+	rm -rf $(CARRIER_ECO_RESULTS) && mkdir -p $(CARRIER_ECO_RESULTS)
+	cp $(addprefix $(call flow_results,carrier)/,6_final.odb 6_final.sdc 6_final.spef 5_route.sdc) \
+	  $(CARRIER_ECO_RESULTS)/
+	$(call flow_orfs,carrier) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco
+	$(call flow_orfs,carrier) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	@echo "carrier-eco: done in $$(( $$(date +%s) - $$(cat $(@D)/eco.start) )) s"
+	@touch $@
 
 # Reports of the placed partition: cells per module, threshold mix, timing
 # and a layout picture

@@ -168,16 +168,24 @@ foreach inst $glue {
 puts "floorplan: [llength $glue] glue cells, $glue_south of them south"
 set north_cells [llength [dict get $band_members north]]
 set south_cells [llength [dict get $band_members south]]
+foreach side {north south} {
+  set area 0
+  foreach inst [dict get $band_members $side] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set ${side}_area $area
+}
 
 # Centre the array across, and split the height outside it between north
-# and south by their cell counts. Keep x on the site and M5 grids and y on
+# and south by their cell area. Keep x on the site and M5 grids and y on
 # rows and M4 tracks.
 set array_x0 [expr {round(($core_x0 + $core_x1 - $array_width) / 2 / 0.432) * 0.432}]
 set free [expr {$core_y1 - $core_y0 - $array_height}]
-set south_share [expr {double($south_cells) / ($north_cells + $south_cells)}]
+set south_share [expr {$south_area / ($north_area + $south_area)}]
 set array_y0 [expr {round(($core_y0 + $free * $south_share) / 2.16) * 2.16}]
-puts [format "floorplan: %d cells north and %d south of the array, which starts at y %.2f" \
-  $north_cells $south_cells $array_y0]
+puts [format "floorplan: %d cells (%.0f um2) north and %d (%.0f um2) south of the array, which starts at y %.2f" \
+  $north_cells [expr {$north_area * 1e-6}] $south_cells [expr {$south_area * 1e-6}] $array_y0]
 
 # Place half B (banks 4 to 7) below half A (banks 0 to 3), pins facing west
 for {set column 0} {$column < 4} {incr column} {

@@ -35,6 +35,12 @@ estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/flow/common/clock_balance.tcl
 detailed_placement
 
+# Stitch the chains again by clock leaf. A scan link between two leaves
+# sees their skew and usually needs hold buffers, so each leaf's flops go
+# into a chain in one run.
+set ::scan_by_leaf 1
+source $::env(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+
 # Read the constraints again, since the port delays follow the mean arrival
 source $::env(CARRIER_SDC)
 estimate_parasitics -placement

@@ -39,7 +39,30 @@ foreach {clock count} $::env(SCAN_CHAINS) {
   # Cut the clock's flops into columns of equal count, west to east
   set located {}
   foreach inst [dict get $flops_of $clock] {
-    lappend located [list $inst {*}[scan_centre $inst]]
+    lappend located [list $inst {*}[scan_centre $inst] [lindex [scan_centre $inst] 1]]
+  }
+
+  # Once the tree is built, place each flop at the centre of its clock
+  # leaf, so that a chain takes a leaf's flops in one run and crosses
+  # between leaves, where the clock skews, only once a leaf
+  if {[info exists ::scan_by_leaf] && $::scan_by_leaf} {
+    set leaf_sum {}
+    foreach entry $located {
+      lassign $entry inst x y
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict set leaf_of [$inst getName] $leaf
+      if {![dict exists $leaf_sum $leaf]} {
+        dict set leaf_sum $leaf {0.0 0.0 0}
+      }
+      lassign [dict get $leaf_sum $leaf] sum_x sum_y leaf_flops
+      dict set leaf_sum $leaf [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr leaf_flops]]
+    }
+    set located [lmap entry $located {
+      lassign $entry inst x y own_y
+      lassign [dict get $leaf_sum [dict get $leaf_of [$inst getName]]] sum_x sum_y leaf_flops
+      list $inst [expr {$sum_x / $leaf_flops}] [expr {$sum_y / $leaf_flops}] $own_y
+    }]
+    puts "scan_stitch: [dict size $leaf_sum] clock leaves on $clock"
   }
   set located [lsort -real -index 1 $located]
   set total [llength $located]
@@ -52,8 +75,8 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     # Run south along the column's west half and back north along its east half
     set half [expr {[llength $members] / 2}]
     set order [concat \
-      [lsort -real -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]] \
-      [lsort -real -increasing -index 2 [lrange $members $half end]]]
+      [lsort -real -decreasing -index 2 [lsort -real -decreasing -index 3 [lrange $members 0 [expr {$half - 1}]]]] \
+      [lsort -real -increasing -index 2 [lsort -real -increasing -index 3 [lrange $members $half end]]]]
     set order [lmap entry $order {lindex $entry 0}]
 
     # Move a synchronizer's first stage off the end of the chain
