@@ -745,8 +745,13 @@ chains invert. A chain never mixes ``clk`` and ``rx_clk``, so no lockup
 latches are needed, and in test mode the AXI4-Lite flops run on ``clk`` and
 join the ``clk`` chains. No chain ends on the first stage of a synchronizer.
 
-A partition has eight chains of about 560 flops on ``clk``, with its own
-``scan_in`` and ``scan_out`` ports. The top has ten chains. Chains 0 to 7
+A partition has eight chains of about 880 flops on ``clk``, with its own
+``scan_in`` and ``scan_out`` ports. They are stitched three times: after
+the first global placement, again once the port flops are at their pins,
+and after the clock tree, when each clock leaf's flops form one run of a
+chain. A scan link between two leaves sees their skew, so the last
+stitching leaves about 700 such links instead of several thousand, and
+hold repair needs a third of the buffers. The top has ten chains. Chains 0 to 7
 run on ``clk``, and chain i passes through chain i of every partition, in
 carrier order, and a share of the top's own ``clk`` flops. Chains 8 and 9
 run on ``rx_clk`` through the pass-through stages. Shift runs at 100 MHz.

@@ -38,7 +38,7 @@ $(FLOW_BUILD)/carrier/stamps/abstract.done: $(FLOW_BUILD)/carrier/stamps/abstrac
 # Inputs of the top's floorplan and placement
 top_floorplan_inputs = $(carrier_abstract_views) flow/top/outline.tcl flow/top/floorplan.tcl \
   flow/top/pdn.tcl flow/top/bumps.tcl flow/common/scan_swap.tcl flow/common/check_design.tcl
-top_place_inputs = flow/top/scan_stitch.tcl flow/top/fence_members.tcl \
+top_place_inputs = flow/top/scan_stitch.tcl flow/top/fence_members.tcl flow/top/broadcast.tcl \
   flow/common/check_design.tcl
 
 # Link the netlist to the abstract and floorplan it. The stage rule of

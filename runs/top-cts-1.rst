@@ -73,6 +73,11 @@ pass-through and the packet broadcast to the south row do not fit the
 10 um mid channel, and they spill onto M6 over the partitions, where the
 grid's M5 to M8 via stacks leave three tracks a gcell.
 
+That diagnosis was wrong about the via stacks. Run top-grt-2 shows that the
+router halves M6 over the partitions as the layer above their M5
+obstruction, and that the demand came from the placement buffering the
+packet broadcast with a second trunk along the mid channel.
+
 Not checked
 -----------
 

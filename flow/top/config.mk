@@ -71,6 +71,10 @@ export TOP_BUMP_PAD = 16
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/top/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/check_design.tcl
+# One buffer in the strip above each column for every partition link,
+# before the placement's design repair
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/top/broadcast.tcl
+export TOP_COLUMN_BUFFER = BUFx4f_ASAP7_75t_L
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/fence_members.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/check_design.tcl
 

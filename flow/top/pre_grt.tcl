@@ -7,3 +7,46 @@ set ::env(SETUP_SLACK_MARGIN) $::env(TOP_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_HOLD_MARGIN)
 
 source $::env(PROJECT_ROOT)/flow/top/fence_legalize.tcl
+
+# Keep the platform's reserve on M6 only where the top has cells. Over a
+# partition the router already halves M6, as the layer above the partition's
+# M5 obstruction, and the further 25% left three tracks a gcell there,
+# fewer than the pass-through needs beside the mid channel.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set columns {}
+set rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict set columns [$box xMin] [$box xMax]
+  dict set rows [$box yMin] [$box yMax]
+}
+proc gaps {spans low high} {
+  set gaps {}
+  foreach start [lsort -integer [dict keys $spans]] {
+    if {$start > $low} {
+      lappend gaps $low $start
+    }
+    set low [dict get $spans $start]
+  }
+  if {$low < $high} {
+    lappend gaps $low $high
+  }
+  return $gaps
+}
+set regions {}
+foreach {y0 y1} [gaps $rows [$die yMin] [$die yMax]] {
+  lappend regions [list [$die xMin] $y0 [$die xMax] $y1]
+}
+foreach y0 [dict keys $rows] {
+  foreach {x0 x1} [gaps $columns [$die xMin] [$die xMax]] {
+    lappend regions [list $x0 $y0 $x1 [dict get $rows $y0]]
+  }
+}
+set_global_routing_layer_adjustment M6 0
+foreach region $regions {
+  set_global_routing_region_adjustment [lmap value $region {ord::dbu_to_microns $value}] \
+    -layer M6 -adjustment 0.25
+}
+puts "pre_grt: M6 keeps its 25% reserve in [llength $regions] strips, channels and margins"

@@ -76,13 +76,23 @@ proc scan_driver {port} {
   }
 }
 
-# Hand a scan_out port over to a net, and remove the buffers that fed it
+# Hand a scan_out port over to a net, and remove the buffers that fed it.
+# The net that the port leaves keeps the port's name, and write_verilog
+# would join it to the port, so it is renamed and the port's new net takes
+# the name instead.
 proc scan_port {port net feeders} {
   $port connect $net
   foreach {feeder feeder_net} $feeders {
     odb::dbInst_destroy $feeder
     odb::dbNet_destroy $feeder_net
   }
+  set name [$port getName]
+  set old [[ord::get_db_block] findNet $name]
+  if {$old ne "NULL" && $old ne $net} {
+    $old rename [regsub {^scan_out} $name scan_link]
+    puts "scan_stitch: the old net of $name is now [$old getName]"
+  }
+  $net rename $name
 }
 
 # Chains 0 to 7: put the top's clk flops after the partitions, which the RTL

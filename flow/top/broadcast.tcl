@@ -1,0 +1,185 @@
+# Column buffers for the partition links
+
+# A link that reaches the south row, or partitions in more than one column,
+# gets one buffer in the strip above each column. Without it the placer's
+# buffering joins the four south-row pins of a broadcast bit along the mid
+# channel, where the pass-through needs every track. With it each bit runs
+# east-west in the strip only, and straight down over the north row on M7.
+set block [ord::get_db_block]
+if {[[ord::get_db] findMaster $::env(TOP_COLUMN_BUFFER)] eq "NULL"} {
+  error "broadcast: no master $::env(TOP_COLUMN_BUFFER)"
+}
+
+# Find the partitions, their columns and the south row's top edge
+set columns {}
+set south_top 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  regexp {^u_carrier([0-9]+)$} [$inst getName] -> carrier
+  dict set columns [$inst getName] [expr {$carrier / 2}]
+  if {$carrier % 2} {
+    set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
+  }
+}
+
+if {[$block findRegion strip] eq "NULL"} {
+  error "broadcast: no strip fence"
+}
+
+proc is_buffer {inst} {
+  expr {[[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Walk up from a net through buffers to the net that logic drives. Returns
+# an empty string for a net that a port drives.
+proc root_net {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# List the loads under a net through its buffer tree, with "port" for a port
+proc tree_loads {net} {
+  set loads [lrepeat [llength [$net getBTerms]] port]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} continue
+    if {[is_buffer $inst]} {
+      lappend loads {*}[tree_loads [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Remove the buffer tree under a net and hang its loads on the net itself
+proc dissolve {net} {
+  set removed 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![is_buffer $inst]} continue
+    set branch [[$inst findITerm Y] getNet]
+    incr removed [dissolve $branch]
+    foreach load [$branch getITerms] {
+      if {[$load getInst] eq $inst} continue
+      $load disconnect
+      $load connect $net
+    }
+    foreach bterm [$branch getBTerms] {
+      $bterm connect $net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $branch
+    incr removed
+  }
+  return $removed
+}
+
+# Place a new buffer in the strip above x, inside the strip's fence
+proc strip_buffer {name x} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(TOP_COLUMN_BUFFER)] $name]
+  set strip [[ord::get_db_block] findRegion strip]
+  set y [expr {[[lindex [$strip getBoundaries] 0] yMin] + [ord::microns_to_dbu 0.54]}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [lindex [$strip getGroups] 0] addInst $inst
+  return $inst
+}
+
+# Collect the links: nets that top logic drives into a partition, and nets
+# that a south-row partition drives into the strip
+set driven {}
+set returned {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set root [root_net $net]
+      if {$root eq ""} continue
+      set driver [net_driver $root]
+      if {$driver ne "" && ![[[$driver getInst] getMaster] isBlock] && "port" ni [tree_loads $root]} {
+        dict set driven [$root getName] $root
+      }
+    } elseif {[$iterm isOutputSignal] && [[$inst getBBox] yMax] <= $south_top} {
+      set loads [tree_loads $net]
+      if {![llength $loads] || "port" in $loads} continue
+      if {[lsearch -exact [lmap load $loads {[[$load getInst] getMaster] isBlock}] 1] < 0} {
+        dict set returned [$net getName] [list $net $iterm]
+      }
+    }
+  }
+}
+
+# Give each column of a driven link its own buffer
+set removed 0
+set added 0
+set index 0
+dict for {name net} $driven {
+  incr removed [dissolve $net]
+  set pins {}
+  set south {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    set column [dict get $columns [$inst getName]]
+    dict lappend pins $column $iterm
+    if {[[$inst getBBox] yMax] <= $south_top} {
+      dict set south $column 1
+    }
+  }
+
+  # Leave a link to one north-row partition to the design repair
+  if {[dict size $pins] == 1 && ![dict size $south]} continue
+
+  dict for {column iterms} $pins {
+    set x [[[lindex $iterms 0] getBBox] xMin]
+    set buffer [strip_buffer "column${column}_buffer_$index" $x]
+    set branch [odb::dbNet_create $block "column${column}_link_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    incr added
+  }
+  incr index
+}
+puts "broadcast: [dict size $driven] links from the strip, $removed placement buffers removed, $added column buffers added"
+
+# Give each south-row output that returns to the strip a buffer above its pin
+set added 0
+dict for {name entry} $returned {
+  lassign $entry net pin
+  incr removed [dissolve $net]
+  set x [[$pin getBBox] xMin]
+  set column [dict get $columns [[$pin getInst] getName]]
+  set buffer [strip_buffer "column${column}_buffer_$index" $x]
+  set branch [odb::dbNet_create $block "column${column}_link_$index"]
+  $pin disconnect
+  $pin connect $branch
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  incr added
+  incr index
+}
+puts "broadcast: [dict size $returned] south-row outputs to the strip, $added column buffers added"

@@ -1,0 +1,27 @@
+# Top-level congestion picture
+
+if {![gui::enabled]} {
+  # Route the stage's database globally, then draw in an offscreen GUI. The
+  # congestion map needs the router's grid, which a database does not keep.
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
+  source $::env(PROJECT_ROOT)/flow/top/pre_grt.tcl
+  global_route -allow_congestion -congestion_iterations $::env(REPORT_ITERATIONS)
+  gui::show "source [info script]" false
+} else {
+  # Show the partitions, cells and fences under the congestion of M6, the
+  # only east-west layer over the partitions
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Regions" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_heatmap Routing Layer M6
+  gui::set_heatmap Routing ShowLegend 1
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+
+  set image $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_congestion.png
+  save_image -resolution 0.2 $image
+  puts "save_congestion: $image"
+}
