@@ -49,8 +49,8 @@ carrier_cts_inputs = flow/carrier/pre_cts.tcl flow/carrier/post_cts.tcl flow/com
   flow/common/scan_stitch.tcl \
   $(FLOW_PLATFORM)/lists/clock_buffers.txt
 carrier_grt_inputs = flow/carrier/pre_grt.tcl flow/carrier/global_route.tcl
-carrier_route_inputs = $(wildcard flow/carrier/*route*.tcl)
-carrier_final_inputs = $(wildcard flow/carrier/*final*.tcl)
+carrier_route_inputs = $(wildcard flow/carrier/*route*.tcl) $(FLOW_PLATFORM)/lists/fill.txt
+carrier_final_inputs = $(wildcard flow/carrier/*final*.tcl) $(FLOW_PLATFORM)/lists/fill.txt
 
 # Inputs of each stage of the top
 top_inputs = flow/top/config.mk flow/top/dlfb_top.sdc \

@@ -108,3 +108,21 @@ the routed layout.
      - 313
      - 485 router violations after 8 iterations, 478 of them at one channel mouth
      - 40,417 cells
+   * - carrier-route-2
+     - partition
+     - detailed route, stopped after 7 iterations
+     - -38.6 after the tree, -48.0 at global route
+     - -401 at global route
+     - -6.3 after the tree, -12.2 (slow) at global route
+     - 0
+     - 3,010 router violations after 7 iterations, in two crowded band areas
+     - 43,230 cells
+   * - top-grt-2
+     - top
+     - global route of the placed top, before the tree
+     - +42.3 (estimate, ideal clocks)
+     - 0 (estimate)
+     - not repaired
+     - 953
+     - not routed
+     - 39,562 own cells

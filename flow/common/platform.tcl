@@ -107,8 +107,27 @@ write_list clock_buffers [list [cell BUFx4] [cell BUFx6f] [cell BUFx8] [cell BUF
 write_list hold_buffers [list [cell HB1xp67] [cell HB2xp67] [cell HB3xp67] [cell HB4xp67] [cell BUFx2]]
 write_list tie [list "[cell TIEHIx1] H" "[cell TIELOx1] L"]
 write_list tap [list [cell TAPCELL]]
-write_list fill [list [cell FILLERxp5] [cell FILLER] [cell DECAPx1] [cell DECAPx2] \
-  [cell DECAPx4] [cell DECAPx6] [cell DECAPx10]]
+# Give fill of every flavour, because the filler placement fills each gap
+# with cells of its neighbours' threshold implant
+set fill {}
+foreach flavour $flavours {
+  set tag [string map {VT ""} $flavour]
+  set flavour_macros {}
+  foreach line [read_lines [lindex [glob $kit/lef/asap7sc7p5t_28_${tag}_1x_*.lef] 0]] {
+    if {[regexp {^MACRO\s+(\S+)} $line -> name]} {
+      lappend flavour_macros $name
+    }
+  }
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    set name ${base}_ASAP7_75t_$tag
+    if {$name ni $flavour_macros} {
+      puts stderr "platform: $name is not in the kit"
+      exit 1
+    }
+    lappend fill $name
+  }
+}
+write_list fill $fill
 write_list scan_flops [list [cell SDFHx1] [cell SDFHx2] [cell SDFHx3] [cell SDFHx4]]
 
 # Keep the kit's tracks up to each level's top routing layer
