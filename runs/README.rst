@@ -126,3 +126,12 @@ the routed layout.
      - 953
      - not routed
      - 39,562 own cells
+   * - carrier-route-3
+     - partition
+     - GDS and sign-off (SIGNOFF FAIL)
+     - -133.8 (SS), -36.7 (TT), +17.6 (FF) in sign-off
+     - -3,246 at SS in sign-off (110 endpoints)
+     - -3.1 (FF), +5.8 (SS) in sign-off
+     - 0
+     - 0 router violations; DRC and LVS clean in sign-off
+     - 36,279 cells, 55.5% utilization

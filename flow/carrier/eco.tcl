@@ -28,7 +28,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -setup_margin $::env(CARRIER_SETUP_MARGIN) \
   -hold_margin $::env(CARRIER_HOLD_MARGIN) -verbose
+# Legalize with every unchanged cell held, so that only new and resized
+# cells move and few nets need new wires
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $before [$inst getName]] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Remove the wires of every net that touches a changed cell
@@ -51,8 +64,25 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# Route the changed nets, fill and connect the supplies
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# Route the changed nets. The router can stop on a pin of an untouched
+# net that has no access point left (DRT-1231); every signal net then
+# loses its wires and is routed again from the global route's guides.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: route stopped on a pin without access, $cleared nets routed again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+
+# Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

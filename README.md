@@ -10,14 +10,16 @@ It is built for ASAP7 at 1.0 GHz at the slow corner, as eight copies of one
 hardened carrier partition (`dlfb_carrier`, eight SRAMs each) under a top of
 shared logic (`dlfb_top`).
 
-![Carrier partition after its clock tree and global route, run carrier-cts-2](runs/images/carrier-cts-2.png)
+![Carrier partition, routed and filled, run carrier-route-3](runs/images/carrier-route-3.png)
 
-The design is not signed off. The partition has been taken through its
-clock tree and global route, and its first detailed route stalled at 485
-violations at one channel mouth. The top has been taken through its clock
-tree, and its global route does not fit the mid channel. Neither level has
-been judged by `signoff` after routing. The open items are in
-`signoff/pending`.
+The design is not signed off. The partition has been taken to GDS and
+judged by `signoff`, which fails it on setup (-134 ps at SS), hold (-3 ps
+at FF), slew on the `test_mode` net, one port register's clock, unread
+`cfg_wdata` bits, gate-level simulation from random starts and control
+mutants. Its routing, DRC, LVS, IR drop, equivalence and constraints pass.
+The top has been placed with the partition's placed views and routes
+globally with 953 overflow; its clock tree, detailed route and sign-off
+are still to come. The open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -26,27 +28,27 @@ parasitics. Each names the run in `runs/` that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition after the tree WNS -19.7 ps (port paths), at global route -458 ps | carrier-cts-2 |
-| | | top after the tree and repair WNS -118.1 ps, on views of the placed partition | top-cts-1 |
-| hold | 8 ps uncertainty | partition after the tree +2.1 ps (slow), +9.8 ps (fast) | carrier-cts-2 |
-| | | top after the tree -342 ps (slow), -351 ps (fast) | top-cts-1 |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition in sign-off: setup WNS -133.8 ps at SS, -36.7 ps at TT, +17.6 ps at FF (functional mode) | carrier-route-3 |
+| | | top on views of the placed partition: +42.3 ps at global route with ideal clocks (estimate) | top-grt-2 |
+| hold | 8 ps uncertainty | partition in sign-off: -3.1 ps at FF, +5.8 ps at SS | carrier-route-3 |
+| | | top after the tree -342 ps (slow), -351 ps (fast), on views of the placed partition | top-cts-1 |
 | sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 | bench-1 |
 | bench runs on the RTL | all pass | 9 of 9 | bench-1 |
-| coverage | 90% of lines and branches | 100% and 100%, no exclusion | make function |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | mutants-1 |
-| cells per partition | about 24,000 placed | 30,488 placed, 40,417 after the tree and hold repair | carrier-cts-2 |
+| coverage | 90% of lines and branches | 100% and 100% with the top's configuration (make function), 97.8% and 94.7% with the partition's | make function, carrier-route-3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 with the top's configuration; 26 of 30, 13 of 20 with the partition's | mutants-1, carrier-route-3 |
+| cells per partition | about 24,000 placed | 30,198 placed, 36,279 in the finished layout | carrier-route-3 |
 | cells of the top's own logic | about 16,000 placed | 24,822 placed, 51,247 after the tree and hold repair | top-cts-1 |
-| partition utilization | 52% | 52% at floorplan and placement | carrier-place-2 |
+| partition utilization | 52% | 52% at placement, 55.5% in the finished layout | carrier-route-3 |
 | outline | 3:2, about 520 x 347 um | 551.7 x 367.7 um, partitions 127.9 x 162.5 um | top-place-1 |
 | channels | at most 12 um | 9.9 um between columns, 10.3 um mid channel, 5.2 and 4.9 um margins | make channels on the placed top |
-| SLVT share at each level | at most 25% | partition 21.6% placed, 18.4% after the tree; top 8.4% placed (make slvt-share) | carrier-cts-2, top-place-2 |
+| SLVT share at each level | at most 25% | partition 20.2% in the finished layout; top 8.4% placed (make slvt-share) | carrier-route-3, top-place-2 |
 | frame strobe to every mapper | within four core cycles | four register stages on every carrier (make strobe-latency) | synthesized netlists |
-| global route overflow | none before detailed routing | partition 313, top 265,667 | carrier-cts-2, top-cts-1 |
-| detailed route | no violation | partition 485 after 8 iterations, stopped | carrier-route-1 |
+| global route overflow | none before detailed routing | partition 0; top 953 on the placed top | carrier-route-3, top-grt-2 |
+| detailed route | no violation | partition 0 router violations, DRC and LVS clean in sign-off | carrier-route-3 |
 | setup uncertainty, hold | 3% of each period, 8 ps | in the SDC of both levels | early sign-off |
 | port budgets | as the specification lists | in the SDC, `signoff --early` passes on the placed partition | make early-carrier |
-| static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | not yet measured | |
-| capacitance against OpenRCX | within 5% overall, R and C within 10% per layer | not yet measured (make rc-correlation) | |
+| static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.47% (VDD), 0.42% (VSS) in sign-off; top not yet measured | carrier-route-3 |
+| capacitance against OpenRCX | within 5% overall, R and C within 10% per layer | placement -11.3%, global route +10.1%; R up to 45% off (M2), C up to 10.8% (M4) (make rc-correlation) | carrier-route-3 |
 | post-CTS and post-global-route slack | within 25 ps of sign-off's | not yet measured (make slack-correlation) | |
 
 ## Using the repository
@@ -78,6 +80,7 @@ Other targets:
 |---|---|
 | `make platform` | builds the technology set-up in `build/platform` from the installed kit |
 | `make carrier-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final` | one stage of the partition, `-final` with fill, reports and GDS |
+| `make carrier-eco` | timing ECO on the finished partition from its own extraction, in the flow variant `eco` |
 | `make carrier-report` | cells per module, threshold mix, placed timing and a picture |
 | `make carrier-abstract` | the partition's LEF and its slow, typical and fast Liberty, from its final database |
 | `make top-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final`, `top-report` | the same for the top |
