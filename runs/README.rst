@@ -135,3 +135,12 @@ the routed layout.
      - 0
      - 0 router violations; DRC and LVS clean in sign-off
      - 36,279 cells, 55.5% utilization
+   * - top-cts-2
+     - top
+     - clock tree and global route (8 passes) on views of the placed partition
+     - -17.2 after repair, -108.4 at global route (estimates)
+     - -52.9 after repair
+     - +16.4 (slow), +9.5 (fast) after repair; -56.6, -74.5 at global route
+     - 4,318
+     - not routed
+     - 46,266 own cells

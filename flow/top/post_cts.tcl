@@ -246,6 +246,20 @@ puts [format "post_cts: divider on %s, axil_clk registers %+.1f ps from the clk 
 detailed_placement
 source $::env(TOP_SDC)
 source $::env(PROJECT_ROOT)/flow/top/repair.sdc
+
+# Leave hold at the partition pins to the routed partition's views when the
+# views give no insertion delay. Such a view, written before the
+# partition's own tree, has the whole clock net as pin load, and its edge
+# does not scale between corners as the top's tree does. Balanced at the
+# slow corner, the partitions came up to 190 ps late at the fast one, and
+# hold repair ran out of buffers (RSZ-0060).
+if {[dict get $insertion slow] == 0.0 || [dict get $insertion fast] == 0.0} {
+  foreach {name root_net} $::partition_clock_pins {
+    set_false_path -hold -to [get_pins -filter "direction == input" $name/*]
+    set_false_path -hold -from [get_pins $name/clk]
+  }
+  puts "post_cts: hold at the partition pins left to the partition's routed views"
+}
 estimate_parasitics -placement
 
 # Report the partitions' internal clock against the top's registers

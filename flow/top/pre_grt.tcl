@@ -50,3 +50,15 @@ foreach region $regions {
     -layer M6 -adjustment 0.25
 }
 puts "pre_grt: M6 keeps its 25% reserve in [llength $regions] strips, channels and margins"
+
+# Take the tree's non-default rules off before routing. On this congested
+# top the router takes them off itself one net at a time where they block,
+# and restarts all its rerouting passes after each one, which did not end.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "pre_grt: non-default rules taken off $ndr_nets clock nets"
