@@ -687,13 +687,39 @@ margin, the amount by which its estimated worst slack must exceed 0 for the
 routed and extracted design to close. The margins are derived from the
 correlation runs at both levels, from the difference between each stage's
 worst slack and sign-off's, and must keep the post-CTS and post-global-route
-worst setup slack within 25 ps of sign-off's. They have not been measured yet.
+worst setup slack within 25 ps of sign-off's.
+
+.. list-table:: Partition stage margins (run carrier-route-3, functional mode, SS)
+   :header-rows: 1
+
+   * - stage
+     - stage's worst setup (ps)
+     - sign-off's (ps)
+     - difference (ps)
+     - margin (ps)
+   * - after the clock tree
+     - -110.3
+     - -133.8
+     - +23.5
+     - 25
+   * - after global route
+     - -130.1
+     - -133.8
+     - +3.7
+     - 5
+
+A stage's estimate was optimistic in both, so each margin is the
+difference rounded up to 5 ps. The figures come from one run whose worst
+paths are ports and scan inputs, so they are checked again on the next.
+The top's margins have not been measured, because the top has no sign-off
+run yet, and until then it keeps the partition's.
 
 The per-layer R and C that placement and the clock tree estimate are fitted
 against OpenRCX on the routed partition, to within 5% of the extracted
 capacitance overall and 10% per layer, and are carried unchanged to the top.
-The fit has not been made yet. Until then the flow uses the kit's per-layer
-values.
+The first fit (run carrier-route-3) found the kit's table up to 45% high in
+R on M2 and 10.8% low in C on M4, and the flow does not read the fitted
+values yet.
 
 Power
 -----

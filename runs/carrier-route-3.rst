@@ -117,8 +117,8 @@ Other failures:
 - electrical: 157 pins over the slew limit at SS, 1.27 ns worst, all on the
   ``test_mode`` net to the clock gates' SE pins. The flow's mode holds
   ``test_mode`` by case analysis, so design repair never buffers it.
-- clocks: one port register (``skid_data[3]``) 106 ps early against the
-  30 ps allowed, and 25 clock pins over 60 ps of slew at TT (74.6 ps).
+- clocks: one port register (``skid_data[3]``) 106 ps early at SS against
+  the 50 ps allowed, and 25 clock pins over 60 ps of slew at TT (74.6 ps).
 - structure: 24 unread inputs, ``cfg_wdata[31:8]``. The partition's only
   writable register is eight bits wide.
 - gatesim: the workload fails on the synthesized and the final netlist from
@@ -127,7 +127,8 @@ Other failures:
   the flops behind them, and the bench counts those credits.
 - mutants: 13 of 20 control mutants caught in this configuration (65%,
   at least 70%); the full set passed (86.7%).
-- record: ``runs/signoff.csv`` had no row yet.
+- record: ``runs/signoff.csv`` had no row yet. A second full run with
+  ``--record`` wrote it, with the same results.
 
 Figures from the same run: die 127.9 x 162.5 um, utilization 55.5%, 7,029
 registers, 291,506 um of wire (M2 65,101, M3 122,858, M4 67,925, M5 35,622),
@@ -152,6 +153,17 @@ route 10.1% more (limit 5%), and the layer table's R is 45% high on M2.
 The fitted table is written to ``build/correlation/layer_rc.tcl``, but the
 flow does not read it yet.
 
+Stage slack against sign-off
+----------------------------
+
+``make slack-correlation SLACK_LEVELS=carrier`` against this sign-off run::
+
+    slack_correlation: dlfb_carrier cts worst setup   -110.3 ps, sign-off   -133.8 ps, difference   +23.5 ps, at most 25  PASS
+    slack_correlation: dlfb_carrier grt worst setup   -130.1 ps, sign-off   -133.8 ps, difference    +3.7 ps, at most 25  PASS
+
+The flow's setup margins after the tree and after global route are set
+from these figures to 25 and 5 ps (they were 10 ps at both in this run).
+
 Timing ECO
 ----------
 
@@ -163,4 +175,4 @@ their wires, and the router stopped on a pin without access points
 and, after a ``DRT-1231``, routes every signal net again from the guides.
 
 Not produced: a sign-off run of an ECO result, the flat timing of both
-levels, the slack correlation against this run.
+levels.

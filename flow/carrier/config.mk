@@ -68,9 +68,14 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/carrier/post_cts.tcl
 export CARRIER_SDC = $(SDC_FILE)
 export CLOCK_BALANCE_BUFFER = $(firstword $(file < $(PLATFORM_DIR)/lists/clock_buffers.txt))
 export CLOCK_BALANCE_PERCENTILE = 100
-# Margins in ps, to be replaced by figures from correlation with sign-off.
-# Setup covers the gap between estimated and extracted wires, and hold the
-# few ps that the block loses in the top's flat timing.
+# Setup margins in ps. After the tree and after global route they cover the
+# optimism of each stage's estimate against sign-off, 23.5 and 3.7 ps in
+# the first correlation (run carrier-route-3), rounded up to 5 ps. The
+# ECO's margin covers the gap between the flow's extraction and
+# sign-off's. Hold keeps the few ps that the block loses in the top's flat
+# timing.
+export CARRIER_CTS_SETUP_MARGIN = 25
+export CARRIER_GRT_SETUP_MARGIN = 5
 export CARRIER_SETUP_MARGIN = 10
 export CARRIER_HOLD_MARGIN = 10
 

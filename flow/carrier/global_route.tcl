@@ -28,8 +28,8 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -setup_margin $::env(CARRIER_SETUP_MARGIN) \
+repair_timing -setup -setup_margin $::env(CARRIER_GRT_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -setup_margin $::env(CARRIER_GRT_SETUP_MARGIN) \
   -hold_margin $::env(CARRIER_HOLD_MARGIN) -max_buffer_percent 30 -verbose
 detailed_placement
 check_placement -verbose

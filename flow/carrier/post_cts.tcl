@@ -66,8 +66,8 @@ dict for {key count} $misses {
 }
 
 # Repair setup, then hold
-repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -setup_margin $::env(CARRIER_SETUP_MARGIN) \
+repair_timing -setup -setup_margin $::env(CARRIER_CTS_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -setup_margin $::env(CARRIER_CTS_SETUP_MARGIN) \
   -hold_margin $::env(CARRIER_HOLD_MARGIN) -max_buffer_percent 30 -verbose
 
 # Mend the hold misses that repair leaves, mostly input ports whose paths

@@ -3,7 +3,7 @@
 # Give the stage's timing repair the partition's margins. They are set here
 # and not in the design settings, because the floorplan's setup repair would
 # read them too.
-set ::env(SETUP_SLACK_MARGIN) $::env(CARRIER_SETUP_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(CARRIER_GRT_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(CARRIER_HOLD_MARGIN)
 
 # Lower the routing-resource reduction from the technology set-up's 0.25.
