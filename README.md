@@ -49,7 +49,7 @@ parasitics. Each names the run in `runs/` that made it.
 | port budgets | as the specification lists | in the SDC, `signoff --early` passes on the placed partition | make early-carrier |
 | static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.47% (VDD), 0.42% (VSS) in sign-off; top not yet measured | carrier-route-3 |
 | capacitance against OpenRCX | within 5% overall, R and C within 10% per layer | placement -11.3%, global route +10.1%; R up to 45% off (M2), C up to 10.8% (M4) (make rc-correlation) | carrier-route-3 |
-| post-CTS and post-global-route slack | within 25 ps of sign-off's | not yet measured (make slack-correlation) | |
+| post-CTS and post-global-route slack | within 25 ps of sign-off's | partition +23.5 ps after the tree, +3.7 ps after global route (make slack-correlation); top not yet measured | carrier-route-3 |
 
 ## Using the repository
 
