@@ -171,8 +171,15 @@ The first run of the ECO stage (``make carrier-eco``) repaired hold with
 240 buffers and left setup at -56.3 ps on the flow's extraction, but
 detailed placement moved neighbours of the new cells, so 3,001 nets lost
 their wires, and the router stopped on a pin without access points
-(``DRT-1231``). The stage now holds unchanged cells during legalization
-and, after a ``DRT-1231``, routes every signal net again from the guides.
+(``DRT-1231``, ``u_ilv_rd/g_queue[7].next_reg[8]/SE``, a net that the ECO
+had not touched). The second run held unchanged cells during
+legalization, which left 770 nets to route, but the router stopped on the
+same pin. The stage then removed every signal wire and routed again from
+the guides, and converged far more slowly than the first route (19,344,
+5,775 and 5,042 violations after iterations 0 to 2, against 16,214, 2,982
+and 2,634). It was stopped there at the end of the session. The next
+attempt should find why that pin loses its access (the hold buffers placed
+beside it are the likely cause) before routing again.
 
 Not produced: a sign-off run of an ECO result, the flat timing of both
 levels.
