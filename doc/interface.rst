@@ -676,9 +676,9 @@ registered inside the partition next to its pin.
      - out
      - one pulse per finished region
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_wstrb``
-     - 1, 1, 3, 32, 4
+     - 1, 1, 3, 8, 4
      - in
-     - register access, one outstanding
+     - register access, one outstanding, with bits 7:0 of the write data
    * - ``cfg_ack``, ``cfg_rdata``
      - 1, 32
      - out

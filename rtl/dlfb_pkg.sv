@@ -54,6 +54,7 @@ package dlfb_pkg;
   localparam int AXIL_ADDR_BITS = 12;
   localparam int AXIL_DATA_BITS = 32;
   localparam int CFG_ADDR_BITS = 3;
+  localparam int CFG_WDATA_BITS = 8;
 
   // scan
   localparam int CARRIER_CHAINS = 8;

@@ -23,10 +23,7 @@ module dlfb_carrier
   input  logic                      cfg_req,
   input  logic                      cfg_we,
   input  logic [CFG_ADDR_BITS-1:0]  cfg_addr,
-  // Only PAD_TIMEOUT takes write data, in bits 7:0.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [AXIL_DATA_BITS-1:0] cfg_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [CFG_WDATA_BITS-1:0] cfg_wdata,
   input  logic [3:0]                cfg_wstrb,
   output logic                      cfg_ack,
   output logic [AXIL_DATA_BITS-1:0] cfg_rdata,
@@ -72,7 +69,7 @@ module dlfb_carrier
   logic                      cfg_req_q;
   logic                      cfg_we_q;
   logic [CFG_ADDR_BITS-1:0]  cfg_addr_q;
-  logic [7:0]                cfg_wdata_q;
+  logic [CFG_WDATA_BITS-1:0] cfg_wdata_q;
   logic [3:0]                cfg_wstrb_q;
 
   // packet side
@@ -181,7 +178,7 @@ module dlfb_carrier
     rgn_data_q <= rgn_data;
     cfg_we_q <= cfg_we;
     cfg_addr_q <= cfg_addr;
-    cfg_wdata_q <= cfg_wdata[7:0];
+    cfg_wdata_q <= cfg_wdata;
     cfg_wstrb_q <= cfg_wstrb;
   end
 
@@ -229,7 +226,12 @@ module dlfb_carrier
       enc_out_tlast <= skid_valid ? skid_last : cw_last;
       enc_out_tuser <= skid_valid ? skid_user : cw_user;
     end
-    if (!out_load && cw_take) begin
+  end
+
+  // Load the skid register with every word taken. It is marked valid only
+  // when the output flops did not load, which keeps tready off its enable.
+  always_ff @(posedge clk) begin
+    if (cw_take) begin
       skid_data <= cw_data;
       skid_last <= cw_last;
       skid_user <= cw_user;

@@ -20,13 +20,15 @@ module dlfb_ilv_mem
   output logic [SRAM_BITS-1:0]      rd_data
 );
 
+  localparam int SELECT_BITS = 16;
+  localparam int SELECT_GROUPS = SRAM_BITS / SELECT_BITS;
+
   logic [BANKS-1:0]          ce_q;
   logic [BANKS-1:0]          we_q;
   logic [SRAM_ADDR_BITS-1:0] addr_q [BANKS];
   logic [SRAM_BITS-1:0]      wdata_q [BANKS];
   logic [SRAM_BITS-1:0]      bank_rdata [BANKS];
   logic [2:0]                rd_bank_d1;
-  logic [2:0]                rd_bank_d2;
 
   // register the macro inputs of every bank
   for (genvar k = 0; k < BANKS; k++) begin : g_input
@@ -145,9 +147,20 @@ module dlfb_ilv_mem
   // delay the bank select to the read data
   always_ff @(posedge clk) begin
     rd_bank_d1 <= rd_bank;
-    rd_bank_d2 <= rd_bank_d1;
   end
 
-  assign rd_data = bank_rdata[rd_bank_d2];
+  // Select each 16 bits of read data by its own copy of the delayed bank
+  // select, because one select flop would drive 512 multiplexer inputs.
+  // The keep attribute stops synthesis from merging the copies again.
+  for (genvar g = 0; g < SELECT_GROUPS; g++) begin : g_select
+    logic [2:0] rd_bank_d2;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rd_bank_d2 <= rd_bank_d1;
+    end
+
+    assign rd_data[SELECT_BITS*g +: SELECT_BITS] = bank_rdata[rd_bank_d2][SELECT_BITS*g +: SELECT_BITS];
+  end
 
 endmodule

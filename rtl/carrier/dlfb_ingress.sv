@@ -25,6 +25,9 @@ module dlfb_ingress
   output logic [PKT_USER_BITS-1:0] next_user
 );
 
+  localparam int SELECT_BITS = 64;
+  localparam int SELECT_GROUPS = PKT_BITS / SELECT_BITS;
+
   logic [1:0]               entry_valid;
   logic [1:0]               entry_load;
   logic                     write_ptr;
@@ -87,9 +90,26 @@ module dlfb_ingress
     end
   end
 
+  // Select the beat data by copies of read_ptr, one for each 64 bits,
+  // because a single pointer flop cannot drive all 512 multiplexers in time.
+  // The keep attribute stops synthesis from merging the copies again.
+  for (genvar g = 0; g < SELECT_GROUPS; g++) begin : g_select
+    logic read_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_copy <= 1'b0;
+      end else if (beat_pop) begin
+        read_copy <= !read_copy;
+      end
+    end
+
+    assign beat_data[SELECT_BITS*g +: SELECT_BITS] = entry_data[read_copy][SELECT_BITS*g +: SELECT_BITS];
+  end
+
   // present the oldest beat
   assign beat_valid = entry_valid[read_ptr];
-  assign beat_data = entry_data[read_ptr];
   assign beat_last = entry_last[read_ptr];
   assign beat_user = entry_user[read_ptr];
   assign next_valid = entry_valid[!read_ptr];

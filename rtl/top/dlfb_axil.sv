@@ -48,7 +48,7 @@ module dlfb_axil
   output logic [CARRIERS-1:0]                     cfg_req,
   output logic                                    cfg_we,
   output logic [CFG_ADDR_BITS-1:0]                cfg_addr,
-  output logic [AXIL_DATA_BITS-1:0]               cfg_wdata,
+  output logic [CFG_WDATA_BITS-1:0]               cfg_wdata,
   output logic [AXIL_DATA_BITS/8-1:0]             cfg_wstrb,
   input  logic [CARRIERS-1:0]                     cfg_ack,
   input  logic [CARRIERS-1:0][AXIL_DATA_BITS-1:0] cfg_rdata

@@ -11,7 +11,10 @@ module dlfb_bridge
   input  logic                                    request,
   input  logic                                    request_write,
   input  logic [AXIL_ADDR_BITS-3:0]               request_index,
+  // No register takes write data bits 31:24.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [AXIL_DATA_BITS-1:0]               request_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [AXIL_DATA_BITS/8-1:0]             request_wstrb,
   output logic                                    busy,
   output logic                                    ack,
@@ -35,7 +38,7 @@ module dlfb_bridge
   output logic [CARRIERS-1:0]                     cfg_req,
   output logic                                    cfg_we,
   output logic [CFG_ADDR_BITS-1:0]                cfg_addr,
-  output logic [AXIL_DATA_BITS-1:0]               cfg_wdata,
+  output logic [CFG_WDATA_BITS-1:0]               cfg_wdata,
   output logic [AXIL_DATA_BITS/8-1:0]             cfg_wstrb,
   input  logic [CARRIERS-1:0]                     cfg_ack,
   input  logic [CARRIERS-1:0][AXIL_DATA_BITS-1:0] cfg_rdata
@@ -288,7 +291,7 @@ module dlfb_bridge
     if ((state == ACCESS) && decode_carrier) begin
       cfg_we <= decode_write;
       cfg_addr <= decode_item;
-      cfg_wdata <= request_wdata;
+      cfg_wdata <= request_wdata[CFG_WDATA_BITS-1:0];
       cfg_wstrb <= request_wstrb;
     end
   end

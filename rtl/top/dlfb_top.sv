@@ -211,7 +211,7 @@ module dlfb_top
   logic [CARRIERS-1:0]                       link_cfg_req;
   logic                                      link_cfg_we;
   logic [CFG_ADDR_BITS-1:0]                  link_cfg_addr;
-  logic [AXIL_DATA_BITS-1:0]                 link_cfg_wdata;
+  logic [CFG_WDATA_BITS-1:0]                 link_cfg_wdata;
   logic [AXIL_DATA_BITS/8-1:0]               link_cfg_wstrb;
   logic [CARRIERS-1:0]                       link_cfg_ack;
   logic [CARRIERS-1:0][AXIL_DATA_BITS-1:0]   link_cfg_rdata;

@@ -29,7 +29,7 @@ module scan_shift_tb;
     .cfg_req(1'b0),
     .cfg_we(1'b0),
     .cfg_addr(3'b0),
-    .cfg_wdata(32'b0),
+    .cfg_wdata(8'b0),
     .cfg_wstrb(4'b0),
     .cfg_ack(),
     .cfg_rdata(),
