@@ -36,11 +36,16 @@ check-floorplan-fault: carrier-place
 	@mkdir -p build/check
 	CHECK_DB=$(CARRIER_PLACED_ODB) FAULT_DB=build/check/fault.odb \
 	  openroad -exit -no_init scripts/plant_floorplan_fault.tcl
-	@if CHECK_DB=build/check/fault.odb openroad -exit -no_init scripts/check_floorplan.tcl; then \
-	  echo "check-floorplan-fault: the check passed a faulty floorplan"; exit 1; \
-	else \
-	  echo "check-floorplan-fault: the check rejected the faulty floorplan, as it must"; \
+	@if CHECK_DB=build/check/fault.odb openroad -exit -no_init scripts/check_floorplan.tcl \
+	    > build/check/fault.log; then \
+	  cat build/check/fault.log; echo "check-floorplan-fault: the check passed a faulty floorplan"; exit 1; \
 	fi
+	@cat build/check/fault.log
+	@for item in scan_in_loads; do \
+	  grep -q "^FAIL $$item " build/check/fault.log || \
+	    { echo "check-floorplan-fault: the check did not reject $$item"; exit 1; }; \
+	done
+	@echo "check-floorplan-fault: the check rejected the faulty floorplan, as it must"
 
 # Every level to GDS, the sign-off command on each, and the project's own
 # checks on the results. Run it with make -k to see every failure.

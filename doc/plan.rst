@@ -530,15 +530,15 @@ register drives a scan link across the partition.
      - pins
    * - north
      - ``clk``, ``rst_n``, ``frame_start``, ``pkt_*`` (535), ``rgn_*`` (39),
-       ``cfg_*`` (74), scan (18)
-     - 669
+       ``cfg_*`` (50), scan (18)
+     - 645
    * - south
      - ``enc_out_*`` (72), ``enc_in_*`` (67), ``sym_*`` (51)
      - 190
 
-The partition's pins are on M5. The north edge carries a pin every 0.18 um,
-so its pins take every third M5 track over about 96 um, between the M5
-straps.
+The partition's pins are on M5. The pin placer puts the north edge's pins
+in runs on every second M5 track (0.096 um) between the M5 straps, across
+the whole edge (run carrier-route-3).
 
 Routing layers
 --------------
@@ -664,7 +664,17 @@ and the port buffer at the south edge.
 
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF at both
 levels. ``scan_en`` and ``test_mode`` are held by case analysis in every
-mode.
+mode. The flow's own mode leaves ``scan_en`` free so that the shift paths
+get hold repair, and frees ``test_mode`` for the placement's design repair,
+which buffers its net to the clock gates' SE pins.
+
+A partition's ``scan_in`` ports drive only SI pins, which the floorplan check
+confirms on the placed layout. With ``scan_en`` low, no SI pin reaches its
+flop's output, so in the functional mode the scan inputs have no path, and
+their setup checks are false paths there. Their hold checks stay, and the
+shift mode times them at 100 MHz. Without the exception, the hold buffers
+that the shift mode needs at the fast corner would fail the at-speed setup
+check of the 820 ps link budget at the slow corner.
 
 The frame strobe is registered in the strip (cycle 1), at the partition's
 pin (cycle 2) and in ``u_ilv_rd`` (cycle 3), the same number of stages for
@@ -718,8 +728,8 @@ The per-layer R and C that placement and the clock tree estimate are fitted
 against OpenRCX on the routed partition, to within 5% of the extracted
 capacitance overall and 10% per layer, and are carried unchanged to the top.
 The first fit (run carrier-route-3) found the kit's table up to 45% high in
-R on M2 and 10.8% low in C on M4, and the flow does not read the fitted
-values yet.
+R on M2 and 10.8% low in C on M4. The fitted table replaces the kit's in the
+flow's platform at both levels, and the next routed partition checks it.
 
 Power
 -----

@@ -30,7 +30,7 @@ endef
 platform: $(FLOW_PLATFORM)/config.mk
 
 $(FLOW_BUILD)/stamps/platform.sum: flow-force
-	$(call flow_sum,flow/common/platform.tcl)
+	$(call flow_sum,flow/common/platform.tcl flow/common/layer_rc.tcl)
 
 $(FLOW_PLATFORM)/config.mk: $(FLOW_BUILD)/stamps/platform.sum
 	tclsh flow/common/platform.tcl $(FLOW_HOME)/platforms/asap7 $(FLOW_PLATFORM)
@@ -44,7 +44,7 @@ carrier_floorplan_inputs = flow/carrier/outline.tcl flow/carrier/floorplan.tcl \
   flow/carrier/port_flops.tcl flow/carrier/pdn.tcl flow/common/scan_swap.tcl flow/common/check_design.tcl
 carrier_place_inputs = flow/common/scan_stitch.tcl flow/common/check_design.tcl \
   flow/carrier/port_flops.tcl flow/carrier/pre_global_place.tcl flow/carrier/post_global_place.tcl \
-  flow/top/fence_members.tcl flow/carrier/post_place.tcl
+  flow/top/fence_members.tcl flow/carrier/pre_resize.tcl flow/carrier/post_place.tcl
 carrier_cts_inputs = flow/carrier/pre_cts.tcl flow/carrier/post_cts.tcl flow/common/clock_balance.tcl \
   flow/common/scan_stitch.tcl \
   $(FLOW_PLATFORM)/lists/clock_buffers.txt

@@ -215,6 +215,36 @@ incr chained $length
   set ok [expr {$ended eq "scan_out" && $length > 0 && ![regexp {(^|[./])stage1\M} $last]}]
   report $ok chain_$chain "$length flops, ends at $ended, last $last"
 }
+# Check that each scan input reaches only scan input pins. The functional
+# mode's false path from the scan inputs rests on this, since scan_en is
+# held low there and an SI pin then never reaches its flop's output.
+set stray_loads {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {$scan_in eq "NULL"} continue
+  set frontier [list [$scan_in getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL"} {
+            lappend next $out
+          }
+        } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+          lappend stray_loads "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+report [expr {[llength $stray_loads] == 0}] scan_in_loads \
+  "[llength $stray_loads] loads of scan_in ports other than SI pins [lrange $stray_loads 0 4]"
+
 set unchained 0
 set twice 0
 dict for {name count} $flops {

@@ -1,8 +1,8 @@
 # Floorplan check fault
 
 # Writes a copy of a placed partition with one SRAM mirrored, one north pin
-# moved to the south edge and one scan link cut, which the floorplan check
-# must reject.
+# moved to the south edge, one scan link cut and one scan input given a
+# functional load, which the floorplan check must reject.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
@@ -32,6 +32,17 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     [$inst findITerm SI] disconnect
     puts "fault: cut SI of [$inst getName]"
+    break
+  }
+}
+
+# Give scan_in[0] a functional load
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set data [$inst findITerm D]
+    $data disconnect
+    $data connect [[$block findBTerm "scan_in\[0\]"] getNet]
+    puts "fault: scan_in\[0\] drives D of [$inst getName]"
     break
   }
 }

@@ -56,6 +56,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.t
 export SCAN_CHAINS = clk 8
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/carrier/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/carrier/post_global_place.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/carrier/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/fence_members.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/carrier/post_place.tcl
 

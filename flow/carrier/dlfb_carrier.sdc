@@ -44,6 +44,12 @@ switch $mode {
   func {
     # Hold scan off, as in functional operation
     set_case_analysis 0 [list {*}$scan_en {*}$test_mode]
+    # The scan inputs drive only SI pins (the floorplan check proves it on
+    # the layout), and with scan_en low no SI pin reaches its flop's output,
+    # so they have no functional path. Their hold buffers for the shift mode
+    # would otherwise fail the at-speed setup check of the link budget. Hold
+    # stays checked.
+    set_false_path -setup -from [matching get_ports scan_in* input]
   }
   shift {
     # Hold shift on, with every clock gate open

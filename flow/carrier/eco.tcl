@@ -65,21 +65,45 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # Route the changed nets. The router can stop on a pin of an untouched
-# net that has no access point left (DRT-1231); every signal net then
-# loses its wires and is routed again from the global route's guides.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
+# cell that has no access point left beside a new cell (DRT-1231). The
+# nets of that cell and of its neighbours then lose their wires, and the
+# route starts again, up to four times.
+proc clear_around {block inst} {
+  set box [$inst getBBox]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set cleared {}
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set cleared [$net getName] 1
     }
   }
-  puts "eco: route stopped on a pin without access, $cleared nets routed again"
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  return [dict size $cleared]
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt > 4 || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
+    error $message
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name from: $message"
+  }
+  puts "eco: route stopped at [$inst getName] without pin access, [clear_around $block $inst] nets near it cleared"
 }
 
 # Fill and connect the supplies

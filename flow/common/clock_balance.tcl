@@ -116,6 +116,81 @@ proc insert_delay {iterm count} {
   }
 }
 
+# Move each flop that hangs on a branch net to the nearest leaf below it.
+# The tree builder leaves a few flops on nets that also drive buffers, and
+# such a flop is clocked up to 100 ps early at the end of a long wire. SRAM
+# clock pins stay where the clock tree's finishing script hung them, and
+# the tree's dummy loads stay on their branches.
+proc leaves_below {net} {
+  set leaves {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach current $frontier {
+      set branch 0
+      foreach iterm [$current getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[clock_buffer_master [$inst getMaster]]} {
+          set output [clock_output $inst]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+          set branch 1
+        } elseif {[clock_gate_master [$inst getMaster]]} {
+          set branch 1
+        }
+      }
+      if {!$branch && $current ne $net} {
+        lappend leaves $current
+      }
+    }
+    set frontier $next
+  }
+  return $leaves
+}
+
+proc distance {point other} {
+  lassign $point x0 y0
+  lassign $other x1 y1
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
+set moved 0
+foreach net [$::balance_block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set strays {}
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[clock_buffer_master $master] || [clock_gate_master $master]} {
+      set branch 1
+    } elseif {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend strays $iterm
+    }
+  }
+  if {!$branch || ![llength $strays]} continue
+  set leaves [leaves_below $net]
+  if {![llength $leaves]} continue
+  foreach iterm $strays {
+    set location [[$iterm getInst] getLocation]
+    set nearest ""
+    foreach leaf $leaves {
+      set here [distance $location [[[$leaf getFirstOutput] getInst] getLocation]]
+      if {$nearest eq "" || $here < $best} {
+        set nearest $leaf
+        set best $here
+      }
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+    puts "clock_balance: [pin_path $iterm] moved from branch [$net getName] to leaf [$nearest getName]"
+    incr moved
+  }
+}
+puts "clock_balance: $moved flops moved from branch nets to leaves"
+
 set ::balance_count 0
 
 # Measure one buffer's delay on a lone leaf input

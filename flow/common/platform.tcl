@@ -16,13 +16,17 @@ file mkdir $out/lists
 
 # Link the kit's views
 foreach entry {lib lef gds verilog yoSys KLayout drc openRoad rcx_patterns.rules
-    setRC.tcl fastroute.tcl liberty_suppressions.tcl} {
+    fastroute.tcl liberty_suppressions.tcl} {
   if {![file exists $kit/$entry]} {
     puts stderr "platform: $kit/$entry is missing"
     exit 1
   }
   file link -symbolic $out/$entry $kit/$entry
 }
+
+# Take the layer RC table fitted on the routed partition in place of the
+# kit's, whose M2 resistance is 45% above extraction
+file copy [file join [file dirname [file normalize [info script]]] layer_rc.tcl] $out/setRC.tcl
 
 # Threshold flavours, first one for flops, clock buffers, ties, taps and fill
 set flavours {LVT RVT SLVT}
