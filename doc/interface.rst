@@ -416,8 +416,9 @@ When the carrier is between packets with its buffer empty for
 ``PAD_TIMEOUT`` cycles in a row, it pads the current codeword to its end,
 or sends a codeword of padding only if the current one is empty, and counts
 it in ``PADDED``. A ``PAD_TIMEOUT`` of 0 turns this off, which is meant for test
-only, because a region that runs out of packets then never ends. The timeout
-bounds the wait, so the symbol port keeps its rate even when the engine has
+only, because a region that runs out of packets then never ends. The idle
+count still runs while it is 0, so a later write of a value that the count
+has passed pads at once. The timeout bounds the wait, so the symbol port keeps its rate even when the engine has
 no packets for a region, as long as ``PAD_TIMEOUT`` is at most 128.
 
 Each codeword's K payload bits are scrambled by the sequence of
@@ -432,9 +433,11 @@ Interleaving and mapping
 ------------------------
 
 The encoder returns each codeword as ceil(N / 64) words, coded bit
-``64j + b`` in bit ``63 - b`` of word ``j``; bits after N are ignored. It
-must take the payload words at the rate that they are offered, return the
-first coded word within 300 cycles of the last payload word, and leave at
+``64j + b`` in bit ``63 - b`` of word ``j``; bits after N are ignored. It may hold
+``enc_out<k>_tready`` low, and the carrier then waits with no word lost, but
+the symbol rate holds only while it takes the payload words at the rate that
+they are offered. It must return the first coded word within 300 cycles of
+the last payload word, and leave at
 most 300 cycles of gaps inside a coded codeword while ``enc_in<k>_tready`` is
 high. The carrier counts the words of each codeword, and
 ``enc_in<k>_tlast`` must be on the last of them.
@@ -476,7 +479,7 @@ starts.
 A strobe that finds no block ready, or arrives while a frame is still being
 sent, is counted in ``MISSED`` and otherwise ignored. A frame that runs out
 of written blocks before its end (which the scheduler rules prevent) holds
-its lanes idle until the next block is written, counts the stall in
+its lanes idle until the next block is written, counts each such stall in
 ``MISSED`` once, and goes on.
 
 The scheduler must keep three rules. It sends grants against region

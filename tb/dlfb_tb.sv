@@ -25,9 +25,11 @@ module dlfb_tb;
   // run control
   localparam int READY_MARGIN = 64;
   localparam int TIMEOUT_SLACK = 24;
+  localparam int RESET_SURE = 8;
   localparam int FILL_NONE = 0;
   localparam int FILL_FULL = 1;
   localparam int FILL_ONE = 2;
+  localparam int FILL_FAULTS = 3;
   localparam int START_NONE = 0;
   localparam int START_CERTAIN = 1;
   localparam int START_EITHER = 2;
@@ -318,6 +320,7 @@ module dlfb_tb;
   int start_kind [CARRIERS];
   longint start_cycle [CARRIERS];
   bit stall_allowed [CARRIERS];
+  int stall_count [CARRIERS];
   bit require_starts;
   longint figure_symbols;
   longint figure_cycles;
@@ -411,6 +414,12 @@ module dlfb_tb;
     return !s_rst_n || s_pkt_tready !== 1'b1;
   endfunction
 
+  // The outputs are not defined from the cycle rst_n falls until the core domain is in reset for sure,
+  // so nothing is scored from them then. From a random start this covers the reset at power-on.
+  function automatic bit core_reset_entry();
+    return s_rst_low_run > 0 && s_rst_low_run < RESET_SURE;
+  endfunction
+
   function automatic void process_cycle();
     longint sampled;
     sampled = cycle - 1;
@@ -470,7 +479,7 @@ module dlfb_tb;
 
   // While the pin has been low for 8 cycles the core domain is in reset for sure.
   function automatic void check_reset_window(longint sampled);
-    if (s_rst_low_run >= 8) begin
+    if (s_rst_low_run >= RESET_SURE) begin
       if (s_pkt_tready !== 1'b0 || s_grant_tready !== 1'b0) begin
         fail("pkt_tready or grant_tready high while the core domain is in reset");
       end
@@ -483,7 +492,7 @@ module dlfb_tb;
         end
       end
     end
-    if (s_rst_high_run == 8 && s_last_low_length >= 8) begin
+    if (s_rst_high_run == RESET_SURE && s_last_low_length >= RESET_SURE) begin
       if (s_pkt_tready !== 1'b1 || s_grant_tready !== 1'b1) begin
         fail("pkt_tready or grant_tready still low 7 cycles after rst_n rose");
       end
@@ -546,7 +555,7 @@ module dlfb_tb;
       beat_valid = 0;
     end
     for (int carrier = 0; carrier < CARRIERS; carrier++) begin
-      if (s_pkt_credit[carrier] === 1'b1) begin
+      if (s_pkt_credit[carrier] === 1'b1 && !core_reset_entry()) begin
         engine_credits[carrier]++;
         if (engine_credits[carrier] > PKT_CREDITS) begin
           fail($sformatf("carrier %0d returned more packet credits than it took beats", carrier));
@@ -690,7 +699,7 @@ module dlfb_tb;
       grant_valid = 0;
     end
     for (int carrier = 0; carrier < CARRIERS; carrier++) begin
-      if (s_grant_credit[carrier] === 1'b1) begin
+      if (s_grant_credit[carrier] === 1'b1 && !core_reset_entry()) begin
         scheduler_credits[carrier]++;
         credit_returns[carrier]++;
         if (scheduler_credits[carrier] > REGION_CREDITS) begin
@@ -762,16 +771,17 @@ module dlfb_tb;
     next_tag[carrier] = (next_tag[carrier] + 1) & 15;
     scheduler_queue[carrier].push_back(region);
     scheduler_force[carrier].push_back(without_credit);
-    if (fill == FILL_FULL) begin
-      fill_region(region, shortest, longest);
+    if (fill == FILL_FULL || fill == FILL_FAULTS) begin
+      fill_region(region, shortest, longest, fill == FILL_FAULTS);
     end else if (fill == FILL_ONE) begin
       send_packet(make_packet(carrier, region.tag, random_range(shortest, longest)));
     end
     return region.tag;
   endfunction
 
-  // Queue packets that fill a region, by the packing rules
-  function automatic void fill_region(region_t region, int shortest, int longest);
+  // Queue packets that fill a region, by the packing rules. With faults, the region also gets a packet
+  // one byte too long for its rest, which is dropped, and a packet of an older region, which is discarded.
+  function automatic void fill_region(region_t region, int shortest, int longest, bit faults = 0);
     int bytes;
     int codeword;
     int position;
@@ -790,7 +800,11 @@ module dlfb_tb;
       end
       available = longint'(bytes - position) + longint'(region.codewords - codeword - 1) * bytes;
       length = random_range(shortest, longest);
-      if (2 + length > available) begin
+      if (2 + length > available || (faults && 4 + length > available)) begin
+        if (faults && available - 1 <= 65535) begin
+          send_packet(make_packet(region.carrier, region.tag, int'(available - 1)));
+          send_packet(make_packet(region.carrier, region.tag - random_range(1, 8), random_range(1, 200)));
+        end
         if (available - 2 >= 1 && available - 2 <= 65535 && random_percent(50)) begin
           send_packet(make_packet(region.carrier, region.tag, int'(available - 2)));
         end
@@ -943,12 +957,15 @@ module dlfb_tb;
     end
   endfunction
 
+  // Frames that may stall break the scheduler's rules, so they are left out of the figure.
   function automatic void end_frame(int k, longint sampled);
     frame_active[k] = 0;
     frame_end_cycle[k] = sampled;
-    figure_cycles += sampled - frame_sof_cycle[k] + 1;
-    figure_symbols += frame_sent[k];
-    figure_frames++;
+    if (!stall_allowed[k]) begin
+      figure_cycles += sampled - frame_sof_cycle[k] + 1;
+      figure_symbols += frame_sent[k];
+      figure_frames++;
+    end
   endfunction
 
   function automatic void process_symbols(int k, longint sampled);
@@ -964,7 +981,7 @@ module dlfb_tb;
 
     // zero on lanes that are not valid
     for (int lane = 0; lane < LANES; lane++) begin
-      if (valid[lane] !== 1'b1 && (s_sym_i[k][SYM_BITS*lane +: SYM_BITS] !== '0 ||
+      if (!core_reset_entry() && valid[lane] !== 1'b1 && (s_sym_i[k][SYM_BITS*lane +: SYM_BITS] !== '0 ||
                                    s_sym_q[k][SYM_BITS*lane +: SYM_BITS] !== '0)) begin
         symbol_error(k, $sformatf("lane %0d not valid but I/Q (%0d, %0d), rst_n low for %0d cycles", lane,
                                   $signed(s_sym_i[k][SYM_BITS*lane +: SYM_BITS]),
@@ -1058,10 +1075,12 @@ module dlfb_tb;
         idle_seen = 1;
       end
     end
+    // count each stall once, until the lanes run again
     if (idle_seen && !ended) begin
       if (stall_allowed[k]) begin
         if (!frame_stalled[k]) begin
           frame_stalled[k] = 1;
+          stall_count[k]++;
           if (model_missed[k] < COUNTER_MAX) begin
             model_missed[k]++;
           end
@@ -1069,6 +1088,8 @@ module dlfb_tb;
       end else begin
         symbol_error(k, $sformatf("lane idle inside a frame at frame symbol %0d", frame_sent[k]));
       end
+    end else begin
+      frame_stalled[k] = 0;
     end
     if (ended) begin
       end_frame(k, sampled);
@@ -1675,16 +1696,34 @@ module dlfb_tb;
   endfunction
 
   function automatic int random_scale();
-    int choices [6] = '{1024, 1024, 960, 1100, 800, 1023};
-    return choices[random_range(0, 5)];
+    int choices [8] = '{1024, 1024, 960, 1100, 800, 1023, 2600, 4095};
+    return choices[random_range(0, 7)];
   endfunction
 
-  function automatic void plan_shape(int carrier, int shape);
+  // Code rates in turn for each block size, so that a run covers all of them
+  int rate_turn [2];
+  bit rotate_rates;
+
+  function automatic int pick_rate(bit short_block);
+    int rate;
+    if (!rotate_rates) begin
+      return random_range(0, RATES - 1);
+    end
+    rate = rate_turn[short_block];
+    rate_turn[short_block] = (rate + 1) % RATES;
+    return rate;
+  endfunction
+
+  // Plan one frame of a shape. With faults, its first region gets a dropped and a discarded packet.
+  function automatic void plan_shape(int carrier, int shape, bit faults = 0);
     shape_t regions[$];
+    int fill;
     shape_regions(shape, regions);
     foreach (regions[index]) begin
-      void'(plan_region(carrier, regions[index].modulation, random_range(0, 10), regions[index].short_block,
-                        regions[index].codewords, random_scale(), index == regions.size() - 1, FILL_FULL, 40, 3000));
+      fill = faults && index == 0 ? FILL_FAULTS : FILL_FULL;
+      void'(plan_region(carrier, regions[index].modulation, pick_rate(regions[index].short_block),
+                        regions[index].short_block, regions[index].codewords, random_scale(),
+                        index == regions.size() - 1, fill, 40, 3000));
     end
   endfunction
 
@@ -1722,15 +1761,39 @@ module dlfb_tb;
     };
     longint first_strobe;
     int period;
+    int fill;
+    int dropped_long;
+    int discarded;
     power_on();
     set_encoders(20, 0, 0);
     set_frame_len_all(8100);
+    rotate_rates = 1;
 
-    // carrier 0 at QPSK rate 1/4, the others mainly at 4096-QAM
+    // back-pressure from the encoders of the even carriers
+    for (int k = 0; k < CARRIERS; k += 2) begin
+      encoder_stall_percent[k] = 25;
+      encoder_gap_percent[k] = 10;
+    end
+
+    // carrier 0 runs with its timeout off until its last region
+    set_pad_timeout(0, 0);
+
+    // a strobe with no block written is missed on every carrier
+    $display("[%0d] workload: strobe before any block", cycle);
+    strobe();
+    wait_cycles(SOF_LATENCY);
+
+    // Carrier 0 at QPSK rate 1/4, the others mainly at 4096-QAM. Frames 1 and 3 carry dropped and
+    // discarded packets. The last frame of carrier 7 gets its second region after its strobe.
     for (int frame = 0; frame < 5; frame++) begin
-      void'(plan_region(0, 0, 0, 1, 1, random_scale(), 1, FILL_FULL, 40, 600));
+      fill = frame == 4 ? FILL_ONE : (frame % 2 == 1 ? FILL_FAULTS : FILL_FULL);
+      void'(plan_region(0, 0, 0, 1, 1, random_scale(), 1, fill, 40, frame == 4 ? 300 : 600));
       for (int k = 1; k < CARRIERS; k++) begin
-        plan_shape(k, shapes[k][frame]);
+        if (k == 7 && frame == 4) begin
+          void'(plan_region(7, 5, pick_rate(1), 1, 1, random_scale(), 0, FILL_FULL, 40, 3000));
+        end else begin
+          plan_shape(k, shapes[k][frame], frame % 2 == 1);
+        end
       end
     end
 
@@ -1738,11 +1801,20 @@ module dlfb_tb;
     period = 8100 / LANES + 20;
     first_strobe = cycle + 3100;
     require_starts = 1;
-    for (int frame = 0; frame < 5; frame++) begin
-      wait_until_cycle(first_strobe + frame * period);
-      $display("[%0d] workload: strobe %0d", cycle, frame);
-      strobe();
-    end
+    fork
+      for (int frame = 0; frame < 5; frame++) begin
+        wait_until_cycle(first_strobe + frame * period);
+        $display("[%0d] workload: strobe %0d", cycle, frame);
+        stall_allowed[7] = frame == 4;
+        strobe();
+      end
+      workload_pad_on_write();
+    join
+
+    // carrier 7 runs out of written blocks once its first one is read
+    wait_cycles(500);
+    $display("[%0d] workload: last region of carrier 7", cycle);
+    void'(plan_region(7, 5, pick_rate(1), 1, 1, random_scale(), 1, FILL_FULL, 40, 3000));
     wait_frames_done(period + 100);
     require_starts = 0;
     wait_quiet(4000);
@@ -1753,7 +1825,58 @@ module dlfb_tb;
         fail($sformatf("carrier %0d sent %0d frames, expected 5", k, model_frames[k]));
       end
     end
+    if (stall_count[7] != 1) begin
+      fail($sformatf("carrier 7 stalled %0d times in its last frame, expected once", stall_count[7]));
+    end
     check_counters("workload");
+
+    // every carrier has dropped, discarded and missed, and carrier 0 has counted every event
+    for (int k = 0; k < CARRIERS; k++) begin
+      packer[k].pending_counts(dropped_long, discarded);
+      if (dropped_long == 0 || discarded == 0 || model_missed[k] == 0 || (k == 0 && packer[k].padded == 0)) begin
+        fail($sformatf("bench: carrier %0d leaves a counter without events", k));
+      end
+    end
+
+    // a core reset clears the counters and settings of carrier 0
+    $display("[%0d] workload: rst_n after the frames", cycle);
+    min_core_reset();
+    wait_cycles(20);
+    for (int j = 0; j < 8; j++) begin
+      reg_check(carrier_register(0, j), j == CREG_PAD_TIMEOUT ? PAD_TIMEOUT_RESET : 0,
+                $sformatf("carrier 0 register %0d after rst_n", j));
+    end
+  endtask
+
+  // Carrier 0 idles in its last region with its timeout off. A PAD_TIMEOUT below the idle run then
+  // pads the codeword at once, because the new value applies to the running count.
+  task automatic workload_pad_on_write();
+    longint deadline;
+    longint written;
+    int words_before;
+    deadline = cycle + 16000;
+    while (!(model_codewords[0] == 4 && engine_queue[0].size() == 0 && encoder_input[0].size() != 0 &&
+             cycle - codeword_word_cycle[0] >= 280) && cycle < deadline) begin
+      @(negedge clk);
+    end
+    if (cycle >= deadline) begin
+      fail("bench: carrier 0 never idled in its last region");
+      return;
+    end
+    $display("[%0d] workload: PAD_TIMEOUT[0] written %0d cycles after the last word", cycle,
+             cycle - codeword_word_cycle[0]);
+    words_before = codeword_words_seen[0];
+    set_pad_timeout(0, 255);
+    written = cycle;
+    while (codeword_words_seen[0] == words_before && cycle < written + 400) begin
+      @(negedge clk);
+    end
+
+    // The write lands before its response, so only the packer's latency and encoder stalls come after it.
+    if (cycle > written + 32) begin
+      fail($sformatf("carrier 0 padded %0d cycles after a PAD_TIMEOUT below its idle run was written",
+                     cycle - written));
+    end
   endtask
 
   // Run 2: each reset alone in mid-traffic
@@ -2935,6 +3058,7 @@ module dlfb_tb;
       codeword_done_cycle[k] = 0;
       codeword_word_cycle[k] = 0;
       stall_allowed[k] = 0;
+      stall_count[k] = 0;
       symbol_reports[k] = 0;
       enc_out_tready[k] = 1'b0;
       enc_in_tvalid[k] = 1'b0;
@@ -2996,6 +3120,9 @@ module dlfb_tb;
       s_sym_i[k] = '0;
       s_sym_q[k] = '0;
     end
+    rotate_rates = 0;
+    rate_turn[0] = 0;
+    rate_turn[1] = 0;
     rx_cycle = 0;
     rx_traffic = 0;
     rx_valid_percent = 0;
