@@ -82,6 +82,7 @@ flow_steps_place = do-place
 flow_steps_cts = do-cts
 flow_steps_grt = do-grt
 flow_steps_carrier_grt = run RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+flow_steps_top_grt = run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 # Detailed routing stops after 24 iterations. A route that has not
 # converged by then is finished as it stands, so that its violations are
 # read, rather than run to the stock limit of 64.

@@ -75,8 +75,8 @@ top-report: top-place
 top_cts_inputs = flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/repair.sdc \
   flow/top/fence_legalize.tcl flow/top/fence_members.tcl flow/top/report_slack.tcl \
   $(FLOW_PLATFORM)/lists/clock_buffers.txt $(carrier_abstract_views)
-top_grt_inputs = flow/top/pre_grt.tcl flow/top/post_grt.tcl flow/top/fence_legalize.tcl \
-  flow/top/fence_members.tcl flow/top/report_slack.tcl
+top_grt_inputs = flow/top/global_route.tcl flow/top/pre_grt.tcl flow/top/post_grt.tcl \
+  flow/top/fence_legalize.tcl flow/top/fence_members.tcl flow/top/report_slack.tcl
 top_route_inputs =
 top_final_inputs = flow/top/pre_final.tcl \
   $(wildcard $(call flow_results,carrier)/6_final.gds)

@@ -8,10 +8,10 @@ set ::env(HOLD_SLACK_MARGIN) $::env(TOP_HOLD_MARGIN)
 
 source $::env(PROJECT_ROOT)/flow/top/fence_legalize.tcl
 
-# Keep the platform's reserve on M6 only where the top has cells. Over a
-# partition the router already halves M6, as the layer above the partition's
-# M5 obstruction, and the further 25% left three tracks a gcell there,
-# fewer than the pass-through needs beside the mid channel.
+# Keep a reserve on M6 only where the top has cells. Over a partition the
+# router already halves M6, as the layer above the partition's M5
+# obstruction, and the platform's further 25% left three tracks a gcell
+# there, fewer than the pass-through needs beside the mid channel.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set columns {}
@@ -47,9 +47,15 @@ foreach y0 [dict keys $rows] {
 set_global_routing_layer_adjustment M6 0
 foreach region $regions {
   set_global_routing_region_adjustment [lmap value $region {ord::dbu_to_microns $value}] \
-    -layer M6 -adjustment 0.25
+    -layer M6 -adjustment 0.10
 }
-puts "pre_grt: M6 keeps its 25% reserve in [llength $regions] strips, channels and margins"
+puts "pre_grt: M6 keeps a 10% reserve in [llength $regions] strips, channels and margins"
+
+# Keep 10% of M2 to M5 in reserve, not 25%. These layers are free only in
+# the strip, channels and margins, where the top's horizontal wires crowd
+# and its cells stand far sparser than in a partition, and the 25% left
+# about 1,650 overflow in and beside the mid channel after 20 passes.
+set_global_routing_layer_adjustment M2-M5 0.10
 
 # Take the tree's non-default rules off before routing. On this congested
 # top the router takes them off itself one net at a time where they block,
