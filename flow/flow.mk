@@ -89,6 +89,11 @@ flow_steps_top_grt = run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/global_route.tcl RUN_L
 ROUTE_ITERATIONS ?= 24
 flow_steps_route = DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) \
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The top routes with overflow left by global route, so its detailed route
+# stops after 3 iterations and its violations are read from that layout.
+TOP_ROUTE_ITERATIONS ?= 3
+flow_steps_top_route = DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
+  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 flow_steps_final = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/dlfb_$(1)/base
