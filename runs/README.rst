@@ -144,3 +144,12 @@ the routed layout.
      - 4,318
      - not routed
      - 46,266 own cells
+   * - carrier-route-4
+     - partition
+     - GDS and sign-off (SIGNOFF FAIL)
+     - -29.3 (SS), +16.6 (TT), +39.4 (FF) in sign-off
+     - -349 at SS in sign-off (43 endpoints)
+     - -3.4 (FF), +6.8 (SS) in sign-off
+     - 0
+     - 60 router violations, 5 LVS shorts and 2 DRC markers at two SRAM pin edges
+     - 37,012 cells, 55.4% utilization

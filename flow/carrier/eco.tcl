@@ -25,7 +25,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 -verbose
+# Buffer removal is left out: on the routed partition (run carrier-route-4)
+# its slew estimate crashed the repair (signal 11 in stitchTrees).
+repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffer_removal -verbose
 repair_timing -hold -setup_margin $::env(CARRIER_SETUP_MARGIN) \
   -hold_margin $::env(CARRIER_HOLD_MARGIN) -verbose
 # Legalize with every unchanged cell held, so that only new and resized
