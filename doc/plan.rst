@@ -699,28 +699,27 @@ correlation runs at both levels, from the difference between each stage's
 worst slack and sign-off's, and must keep the post-CTS and post-global-route
 worst setup slack within 25 ps of sign-off's.
 
-.. list-table:: Partition stage margins (run carrier-route-3, functional mode, SS)
+.. list-table:: Partition stage margins (functional mode, SS)
    :header-rows: 1
 
    * - stage
-     - stage's worst setup (ps)
-     - sign-off's (ps)
-     - difference (ps)
+     - carrier-route-3: stage, sign-off, difference (ps)
+     - carrier-route-4: stage, sign-off, difference (ps)
      - margin (ps)
    * - after the clock tree
-     - -110.3
-     - -133.8
-     - +23.5
+     - -110.3, -133.8, +23.5
+     - -40.0, -29.3, -10.7
      - 25
    * - after global route
-     - -130.1
-     - -133.8
-     - +3.7
+     - -130.1, -133.8, +3.7
+     - -38.8, -29.3, -9.5
      - 5
 
-A stage's estimate was optimistic in both, so each margin is the
-difference rounded up to 5 ps. The figures come from one run whose worst
-paths are ports and scan inputs, so they are checked again on the next.
+In the first run each stage's estimate was optimistic, so each margin is
+the difference rounded up to 5 ps. The second run used those margins, and
+both stages then read about 10 ps worse than sign-off, within the 25 ps
+allowed. The margins stay until a run whose worst paths are not port
+inputs shows otherwise.
 The top's margins have not been measured, because the top has no sign-off
 run yet, and until then it keeps the partition's.
 
@@ -729,7 +728,10 @@ against OpenRCX on the routed partition, to within 5% of the extracted
 capacitance overall and 10% per layer, and are carried unchanged to the top.
 The first fit (run carrier-route-3) found the kit's table up to 45% high in
 R on M2 and 10.8% low in C on M4. The fitted table replaces the kit's in the
-flow's platform at both levels, and the next routed partition checks it.
+flow's platform at both levels. On the next routed partition (run
+carrier-route-4) it is within 4.2% on every layer, but the placement and
+global-route estimates of the total capacitance are still 11.7% low and
+12.6% high, because their wire lengths differ from the routed ones.
 
 Power
 -----

@@ -35,6 +35,15 @@ $(FLOW_BUILD)/carrier/stamps/abstract.done: $(FLOW_BUILD)/carrier/stamps/abstrac
 	@echo "carrier-abstract: done in $$(( $$(date +%s) - $$(cat $(@D)/abstract.start) )) s"
 	@touch $@
 
+# Where the partition's abstract exists, synthesis reads its Liberty for the
+# black box's ports, so the abstract is brought up to date first and a new
+# one synthesizes the top again. Without it (a clean checkout) the black
+# box comes from the RTL.
+ifneq ($(wildcard $(CARRIER_ABSTRACT)/dlfb_carrier_slow.lib),)
+top_synth_inputs += $(carrier_abstract_views)
+$(FLOW_BUILD)/top/stamps/synth.sum: $(FLOW_BUILD)/carrier/stamps/abstract.done
+endif
+
 # Inputs of the top's floorplan and placement
 top_floorplan_inputs = $(carrier_abstract_views) flow/top/outline.tcl flow/top/floorplan.tcl \
   flow/top/pdn.tcl flow/top/bumps.tcl flow/common/scan_swap.tcl flow/common/check_design.tcl
