@@ -444,7 +444,25 @@ partitions of 127.9 x 162.5 um and a die of 551.7 x 367.7 um, because the
 partition synthesized to more cells than estimated. Column j holds
 carrier 2j in the north row and carrier 2j + 1 in the south row, so both
 carrier groups of a column lie directly below it on the south edge, in
-carrier order. The outline is fixed at RTL freeze.
+carrier order.
+
+The RTL is frozen at commit bd6e565. After it, an RTL change needs a reason
+from a report, a review or a failing test. The outline is fixed with it:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - item
+     - size
+     - source
+   * - partition
+     - 128.304 x 162.540 um (20,855 um2), 52% utilization at placement,
+       55.4% in the finished layout
+     - run carrier-route-4
+   * - die
+     - 553.392 x 368.820 um (204,102 um2), aspect 1.5, channels 9.936 um
+       across and 10.260 um upright
+     - the top's floorplan on the abstract of run carrier-route-4
 
 .. list-table::
    :header-rows: 1

@@ -153,3 +153,12 @@ the routed layout.
      - 0
      - 60 router violations, 5 LVS shorts and 2 DRC markers at two SRAM pin edges
      - 37,012 cells, 55.4% utilization
+   * - top-route-1
+     - top
+     - clock tree, global route, one detailed-route iteration (stopped) on views of the routed partition
+     - -15.3 after the tree, -291.5 at global route (estimates)
+     - -50.3 after the tree, -2,683 at global route
+     - +14.7 (slow), -12.8 (fast) after the tree; -364.0, -314.7 at global route
+     - 450
+     - 43,903 router violations after the first iteration
+     - 47,456 own cells

@@ -179,5 +179,10 @@ Project checks
   (-9.5 ps), PASS. Both stage estimates are now pessimistic.
 - ``make slvt-share-carrier SLVT_CARRIER_STAGE=final``: 19.6%, PASS.
 
-Not run on this layout: flat timing, the scan shift simulation of the
-routed netlist, and the partition's views for the top.
+- ``SCAN_DB=.../6_final.odb scripts/scan_shift_sim``: all eight chains of
+  the routed netlist shift correctly (880 and 881 flops), SCAN PASS.
+- The partition's views were written from this layout (``make
+  carrier-abstract``), and the top floorplans on them to a die of
+  553.392 x 368.820 um.
+
+Not run on this layout: flat timing, since the top has no routed layout.

@@ -10,16 +10,18 @@ It is built for ASAP7 at 1.0 GHz at the slow corner, as eight copies of one
 hardened carrier partition (`dlfb_carrier`, eight SRAMs each) under a top of
 shared logic (`dlfb_top`).
 
-![Carrier partition, routed and filled, run carrier-route-3](runs/images/carrier-route-3.png)
+![Carrier partition, routed and filled, run carrier-route-4](runs/images/carrier-route-4.png)
 
-The design is not signed off. The partition has been taken to GDS and
-judged by `signoff`, which fails it on setup (-134 ps at SS), hold (-3 ps
-at FF), slew on the `test_mode` net, one port register's clock, unread
-`cfg_wdata` bits, gate-level simulation from random starts and control
-mutants. Its routing, DRC, LVS, IR drop, equivalence and constraints pass.
-The top has been placed with the partition's placed views and routes
-globally with 953 overflow; its clock tree, detailed route and sign-off
-are still to come. The open items are in `signoff/pending`.
+The design is not signed off. The RTL is frozen at commit bd6e565, with a
+die of 553.392 x 368.820 um and partitions of 128.304 x 162.540 um. The
+partition has been taken to GDS and judged by `signoff`, which fails it on
+setup (-29 ps at SS, port inputs into early-clocked port flops), hold
+(-3 ps at FF), router violations, LVS shorts and two DRC markers at two
+SRAM pin edges, slew on the `scan_en` net and clock slew at TT. Its
+function checks, equivalence, constraints, IR drop and power pass. The
+top has been routed once, on the views of the partition before the last
+RTL changes, with the violations of a first pass; it has not been judged
+by `signoff` yet. The open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,28 +30,29 @@ parasitics. Each names the run in `runs/` that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition in sign-off: setup WNS -133.8 ps at SS, -36.7 ps at TT, +17.6 ps at FF (functional mode) | carrier-route-3 |
-| | | top on views of the placed partition: +42.3 ps at global route with ideal clocks (estimate) | top-grt-2 |
-| hold | 8 ps uncertainty | partition in sign-off: -3.1 ps at FF, +5.8 ps at SS | carrier-route-3 |
-| | | top after the tree -342 ps (slow), -351 ps (fast), on views of the placed partition | top-cts-1 |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition in sign-off: setup WNS -29.3 ps at SS, +16.6 ps at TT, +39.4 ps at FF (functional mode) | carrier-route-4 |
+| | | top on views of the routed partition: -15.3 ps after the tree, -291.5 ps at global route (estimates) | top-route-1 |
+| hold | 8 ps uncertainty | partition in sign-off: -3.4 ps at FF, +6.8 ps at SS | carrier-route-4 |
+| | | top on views of the routed partition: +14.7 ps (slow), -12.8 ps (fast) after the tree, -364.0 ps at global route | top-route-1 |
 | sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 | bench-1 |
 | bench runs on the RTL | all pass | 9 of 9 | bench-1 |
-| coverage | 90% of lines and branches | 100% and 100% with the top's configuration (make function), 97.8% and 94.7% with the partition's | make function, carrier-route-3 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 with the top's configuration; 26 of 30, 13 of 20 with the partition's | mutants-1, carrier-route-3 |
-| cells per partition | about 24,000 placed | 30,198 placed, 36,279 in the finished layout | carrier-route-3 |
-| cells of the top's own logic | about 16,000 placed | 24,822 placed, 51,247 after the tree and hold repair | top-cts-1 |
-| partition utilization | 52% | 52% at placement, 55.5% in the finished layout | carrier-route-3 |
-| outline | 3:2, about 520 x 347 um | 551.7 x 367.7 um, partitions 127.9 x 162.5 um | top-place-1 |
+| coverage | 90% of lines and branches | 100% and 100% with the top's configuration (make function), 99.5% and 99.0% with the partition's | make function, carrier-route-4 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 with the top's configuration; 29 of 30, 18 of 20 with the partition's | mutants-1, carrier-route-4 |
+| cells per partition | about 24,000 placed | 30,814 placed, 37,012 in the finished layout | carrier-route-4 |
+| cells of the top's own logic | about 16,000 placed | 24,822 placed, 47,456 after the tree and hold repair | top-place-2, top-route-1 |
+| partition utilization | 52% | 52.1% at placement, 55.4% in the finished layout | carrier-route-4 |
+| outline | 3:2, about 520 x 347 um | 553.392 x 368.820 um at RTL freeze, partitions 128.304 x 162.540 um | carrier-route-4, top floorplan |
 | channels | at most 12 um | 9.9 um between columns, 10.3 um mid channel, 5.2 and 4.9 um margins | make channels on the placed top |
-| SLVT share at each level | at most 25% | partition 20.2% in the finished layout; top 8.4% placed (make slvt-share) | carrier-route-3, top-place-2 |
+| SLVT share at each level | at most 25% | partition 19.6% in the finished layout; top 8.4% placed (make slvt-share) | carrier-route-4, top-place-2 |
 | frame strobe to every mapper | within four core cycles | four register stages on every carrier (make strobe-latency) | synthesized netlists |
-| global route overflow | none before detailed routing | partition 0; top 953 on the placed top | carrier-route-3, top-grt-2 |
-| detailed route | no violation | partition 0 router violations, DRC and LVS clean in sign-off | carrier-route-3 |
+| global route overflow | none before detailed routing | partition 0; top 450 | carrier-route-4, top-route-1 |
+| detailed route | no violation | partition 60 router violations and 5 LVS shorts at two SRAM pin edges, 2 DRC markers, after 24 iterations | carrier-route-4 |
+| | | top 43,903 router violations after the first iteration, stopped; no routed top yet | top-route-1 |
 | setup uncertainty, hold | 3% of each period, 8 ps | in the SDC of both levels | early sign-off |
 | port budgets | as the specification lists | in the SDC, `signoff --early` passes on the placed partition | make early-carrier |
-| static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.47% (VDD), 0.42% (VSS) in sign-off; top not yet measured | carrier-route-3 |
-| capacitance against OpenRCX | within 5% overall, R and C within 10% per layer | placement -11.3%, global route +10.1%; R up to 45% off (M2), C up to 10.8% (M4) (make rc-correlation) | carrier-route-3 |
-| post-CTS and post-global-route slack | within 25 ps of sign-off's | partition +23.5 ps after the tree, +3.7 ps after global route (make slack-correlation); top not yet measured | carrier-route-3 |
+| static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.500% in sign-off; top not yet measured | carrier-route-4 |
+| capacitance against OpenRCX | within 5% overall, R and C within 10% per layer | per layer within 4.2% (fitted table); overall placement -11.7%, global route +12.6% (make rc-correlation) | carrier-route-4 |
+| post-CTS and post-global-route slack | within 25 ps of sign-off's | partition -10.7 ps after the tree, -9.5 ps after global route (make slack-correlation); top not yet measured | carrier-route-4 |
 
 ## Using the repository
 
