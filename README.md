@@ -43,7 +43,7 @@ parasitics. Each names the run in `runs/` that made it.
 | partition utilization | 52% | 52.1% at placement, 55.4% in the finished layout | carrier-route-4 |
 | outline | 3:2, about 520 x 347 um | 553.392 x 368.820 um at RTL freeze, partitions 128.304 x 162.540 um | carrier-route-4, top floorplan |
 | channels | at most 12 um | 9.9 um between columns, 10.3 um mid channel, 5.2 and 4.9 um margins | make channels on the placed top of the frozen RTL |
-| SLVT share at each level | at most 25% | partition 19.6% in the finished layout; top 8.4% placed (make slvt-share) | carrier-route-4, top-place-2 |
+| SLVT share at each level | at most 25% | partition 19.6% in the finished layout; top 8.7% placed at RTL freeze (make slvt-share) | carrier-route-4, make slvt-share-top |
 | frame strobe to every mapper | within four core cycles | four register stages on every carrier (make strobe-latency) | synthesized netlists |
 | global route overflow | none before detailed routing | partition 0; top 450 | carrier-route-4, top-route-1 |
 | detailed route | no violation | partition 60 router violations and 5 LVS shorts at two SRAM pin edges, 2 DRC markers, after 24 iterations | carrier-route-4 |
