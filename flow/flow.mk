@@ -104,8 +104,13 @@ TOP_ROUTE_ITERATIONS ?= 3
 flow_steps_top_route = DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 flow_steps_final = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+# The partition's final hook is named with its steps rather than in its
+# settings, so that a change to it reruns only the finishing steps
+carrier_final_hook = PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/carrier/pre_final.tcl
+flow_steps_carrier_final = $(carrier_final_hook) $(flow_steps_final)
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/dlfb_$(1)/base
+flow_reports = $(FLOW_BUILD)/$(1)/reports/asap7/dlfb_$(1)/base
 
 # Run OpenROAD-flow-scripts for a level. The don't-use list goes on the
 # command line, because the kit's platform file would replace it otherwise.
@@ -145,17 +150,19 @@ CARRIER_ECO_RESULTS := $(call flow_results,carrier)/../eco
 carrier-eco: $(FLOW_BUILD)/carrier/stamps/eco.done
 
 $(FLOW_BUILD)/carrier/stamps/eco.sum: flow-force $(FLOW_BUILD)/carrier/stamps/final.done
-	$(call flow_sum,$(carrier_inputs) flow/carrier/eco.tcl $(call flow_results,carrier)/6_final.odb)
+	$(call flow_sum,$(carrier_inputs) flow/carrier/eco.tcl $(carrier_final_inputs) \
+	  $(call flow_results,carrier)/6_final.odb \
+	  $(call flow_reports,carrier)/5_route_drc.rpt)
 
 $(FLOW_BUILD)/carrier/stamps/eco.done: $(FLOW_BUILD)/carrier/stamps/eco.sum
 	@echo "carrier-eco: running"
 	@date +%s > $(@D)/eco.start
 	rm -rf $(CARRIER_ECO_RESULTS) && mkdir -p $(CARRIER_ECO_RESULTS)
 	cp $(addprefix $(call flow_results,carrier)/,6_final.odb 6_final.sdc 6_final.spef 5_route.sdc) \
-	  $(CARRIER_ECO_RESULTS)/
-	$(call flow_orfs,carrier) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco
-	$(call flow_orfs,carrier) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	  $(call flow_reports,carrier)/5_route_drc.rpt $(CARRIER_ECO_RESULTS)/
+	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(call flow_orfs,carrier) FLOW_VARIANT=eco $(carrier_final_hook) do-6_final.sdc do-6_report do-gds
 	@echo "carrier-eco: done in $$(( $$(date +%s) - $$(cat $(@D)/eco.start) )) s"
 	@$(flow_commit)
 	@touch $@

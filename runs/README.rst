@@ -373,3 +373,12 @@ the routed layout.
      - 217
      - not routed
      - 49,424 cells after the tree
+   * - carrier-route-5
+     - partition
+     - detailed route of carrier-grt-5 (4 violations after 24 iterations), GDS and sign-off (SIGNOFF FAIL)
+     - -8.5 (SS) in sign-off, pkt_data[47]
+     - -137.7 at SS in sign-off (42 endpoints)
+     - -7.6 (FF) in sign-off, 80 endpoints
+     - 0
+     - routing, LVS and DRC met; 366 tree buffers without supply connections
+     - 20,300 die, 55.1% utilization
