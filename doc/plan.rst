@@ -605,6 +605,68 @@ carrier groups, so they turn on M6 over the south-row partitions, as
 planned above. The upright channels carry little, and take their width
 (11.7 um) from the 3:2 outline.
 
+The layer budget (``make top-budget``, flow/top/layer_budget.tcl) splits
+the pass-through between the mid channel and M6 beside it, and counts the
+layer changes of the south row's links and the strip's own wiring. The
+channel takes the pass-through at the budget's 80%, and the rest runs on
+M6 over the partitions within two channel heights (23.8 um) of its edges,
+where the router gives half of the free tracks, as the layer above the
+partitions' M5 obstruction. A south-row partition's north-edge pins stand
+in runs on every second M5 track, up to 6 in one 0.57 um routing cell,
+and each link changes from M7 to its pin in the two rows of routing cells
+above it. The strip's own nets, those with every pin in the strip or on
+the north edge, are counted on the placement at every 10 um of x.
+
+.. list-table:: Layer budget of the floorplan and placement of run top-grt-6
+   :header-rows: 1
+
+   * - region
+     - nets
+     - direction
+     - free tracks
+     - use
+   * - mid channel, pass-through
+     - 429 of 516
+     - across
+     - M2 217, M4 143, M6 177 (537)
+     - 80%
+   * - M6 over the partitions' edges, one column
+     - 87
+     - across
+     - 146 south, 141 north (287)
+     - 30%
+   * - south row's links over the north row, busiest routing cell
+     - 6
+     - down
+     - M7 7 over the north-row partition
+     - 86%
+   * - layer changes of the south row's links, busiest routing cell
+     - 6
+     - down
+     - M6 17 in the two rows above the pins
+     - 35%
+   * - strip, its own nets at the busiest cut (x = 300 um)
+     - 893
+     - across
+     - M2 475, M4 378, M6 452 (1,305)
+     - 68%
+
+Global route already runs part of the pass-through on M6 over the edges
+(885 of the channel's nets carry more than 10 um of it there in run
+top-grt-7). Held back over the whole channel, M6 pushed the pass-through
+out of the stage fences as well, and global route did not converge (run
+top-grt-10), because every pass-through net ends in a fence and at any x
+inside a fence the nets into the registers east of x and out of the
+registers west of x cross it, about 516 in all. Kept free only in the two
+rows where the links change layer, it did not keep the links on M7 (run
+top-grt-11). The busiest routing cell of a partition's north edge, in the
+pin runs of its west third, has 6 links over 7 M7 tracks of the north-row
+partition (86%, over the budget's 80%), and 1 to 3 tracks in the columns
+of the grid's via arrays. The links that do not fit there run down the
+upright channel beside the partition on M5, or round through the south
+row (13 links, run top-grt-12). Pins spread evenly along the partition's
+north edge would bring the busiest cell to about 3 links.
+
 .. list-table:: Top pins, ``LANES`` = 1
    :header-rows: 1
 
@@ -1040,6 +1102,15 @@ trunk of its own along the mid channel:
    * - stage drivers
      - centre of each stage's fence
      - that stage's subtrees
+   * - spine roots
+     - beside each stage's clock gate, in the middle of the fence
+     - the two half roots
+   * - half roots
+     - middle of each half of the fence
+     - the half's leaf buffers
+   * - leaf buffers
+     - middle of each cluster
+     - up to 16 gated registers
 
 The receive port registers stand in the first and third stages, about
 275 um apart. A trunk tapped in passing from the west pin would leave each
@@ -1050,12 +1121,33 @@ close because the mid channel's tracks are nearly all taken by the
 pass-through. With one every 70 um, global route took the trunk's nets
 out of the channel, the one between the arms up an upright channel to the
 strip and back, and the arms' inputs read 1,095 ps of slew (run
-top-grt-6). Stage 2's driver gets
-delay buffers to match the arms, and every subtree is then brought to the
-latest at the slow corner. The tree stage and global route report the
-spread of ``rx_clk`` at the receive port registers and the worst slew of
-each tree and at every partition clock pin, and ``make top-clock-typical``
-reports the same at TT on the globally routed top.
+top-grt-6).
+
+Below each stage's clock gate the tree stage replaces the builder's
+subtree with a spine. A root buffer stands beside the gate in the middle
+of the fence and drives a buffer in the middle of each half of the fence,
+and each of these drives one leaf buffer for each cluster of at most 16
+of its half's gated registers (513 in a stage). The registers are split
+by x, so each of the 33 clusters is a slice of the fence at most 6 um wide
+and as high as the fence (9.7 um), and its leaf wire runs upright on M3
+and M5, which the pass-through leaves free. The builder's leaves lay along
+the rows, 10 to 16 um wide on M2, which the pass-through fills, and at
+global route they left the fences (run top-grt-7). With one root driving
+all 33 leaves over 46 um, the far leaf read 83.6 ps of slew at TT at
+global route (run top-grt-12). The cut leaves the builder's buffers
+between a stage driver and the stage's other sinks (the ungated registers,
+and in stage 3 the gate) where the builder put them for its own tree, up
+to 100 um away in the channel, so the first of them is moved to the
+middle of its loads and those below it are taken off (run top-grt-11).
+
+Stage 2's driver gets delay buffers to match the arms, and every subtree is
+then brought to the latest at the slow corner. The tree stage and global
+route report the spread of ``rx_clk`` at the receive port registers, the
+largest distance of a port register from their mean (late at SS and early
+at FF, against 30 ps, the tighter reading of sign-off's port skew rule),
+and the worst slew of each tree and at every partition clock pin, and
+``make top-clock-typical`` reports the same at TT on the globally routed
+top.
 
 Stage margins
 -------------

@@ -80,11 +80,19 @@ top-report: top-place
 	$(call flow_orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/save_image.tcl \
 	  RUN_LOG_NAME_STEM=3_image REPORT_STAGE=3_place QT_QPA_PLATFORM=offscreen
 
-# Track budget of the floorplanned top against the tracks it leaves
+# Track budget of the floorplanned top against the tracks it leaves, then
+# the layer budget: the pass-through's share of the mid channel and of M6
+# beside it, and the south row's layer changes, on the floorplan, before
+# the placement's buffers split the nets, and the strip's own wiring on
+# the placement where it exists
 .PHONY: top-budget
 top-budget: top-floorplan
 	$(call flow_orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/track_budget.tcl \
 	  RUN_LOG_NAME_STEM=2_budget BUDGET_STAGE=2_floorplan
+	$(call flow_orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/layer_budget.tcl \
+	  RUN_LOG_NAME_STEM=2_layer_budget BUDGET_STAGE=2_floorplan
+	$(if $(wildcard $(TOP_PLACED_ODB)),$(call flow_orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/layer_budget.tcl \
+	  RUN_LOG_NAME_STEM=3_layer_budget BUDGET_STAGE=3_place)
 
 # Bump feed points of the top's sign-off configuration, from the floorplan
 .PHONY: top-bump-sources

@@ -382,3 +382,48 @@ the routed layout.
      - 0
      - routing, LVS and DRC met; 366 tree buffers without supply connections
      - 20,300 die, 55.1% utilization
+   * - top-grt-10
+     - top
+     - global route on the tree of top-grt-7 with 80% of M6 held back along the whole mid channel; stopped at the 20th rerouting pass, change taken out
+     - not reached
+     - not reached
+     - not reached
+     - 936 in the router's report at the 20th pass (68 in top-grt-7), growing
+     - not routed
+     - no database written
+   * - top-grt-11
+     - top
+     - clock tree and global route on the placement of top-grt-6, rx_clk spines in the stage fences, 80% of M6 kept free in the two rows where the south row's links change layer (taken out again)
+     - -277.4 at global route (-118.7 after the tree)
+     - -2,947.1 at global route
+     - -61.4 (slow), -80.9 (fast) at global route; func one corner a session -69.5 (SS), -97.3 (FF)
+     - 313
+     - not routed
+     - 203,485 die, 49,524 cells after the tree
+   * - top-grt-12
+     - top
+     - clock tree and global route as top-grt-11 without the M6 reserve, each rx_clk stage's other subtrees pulled to their loads
+     - -141.4 at global route (-118.7 after the tree)
+     - -1,444.1 at global route
+     - -62.3 (slow), -64.7 (fast) at global route; func one corner a session -62.3 (SS), -89.5 (FF)
+     - 446
+     - not routed
+     - 203,485 die, 49,517 cells after the tree
+   * - top-grt-13
+     - top
+     - global route on the tree of top-grt-12 with the 10% worst nets given preference; same result to the last figure, change taken out
+     - -141.4 at global route
+     - -1,444.1 at global route
+     - -62.3 (slow), -64.7 (fast) at global route
+     - 446
+     - not routed
+     - as top-grt-12
+   * - top-grt-14
+     - top
+     - clock tree and global route as top-grt-12 with a buffer on each half of every stage's spine
+     - -136.1 at global route (-118.7 after the tree)
+     - -1,428.5 at global route
+     - -57.1 (slow), -61.6 (fast) at global route
+     - 108 (all M6)
+     - not routed
+     - 203,485 die, 49,437 cells after the tree

@@ -107,3 +107,18 @@ set arrivals [lmap register [dict keys $port_registers] {get_property [get_pins 
 puts [format "%s: rx_clk at %d port registers from %.1f to %.1f ps, spread %.1f ps (%s)" $report_label \
   [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
   [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] [join [sta::scenes] {, }]]
+
+# Largest distance of a port register from the registers' mean, late and
+# early. With the slow and fast corners loaded, the late arrival is the
+# slow corner's and the early one the fast corner's. Sign-off's port skew
+# rule, read at its tighter figure, allows 30 ps.
+foreach {edge property} {late arrival_max_rise early arrival_min_rise} {
+  set arrivals [lmap register [dict keys $port_registers] {get_property [get_pins $register/CLK] $property}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set far 0.0
+  foreach arrival $arrivals {
+    set far [expr {max($far, abs($arrival - $mean))}]
+  }
+  puts [format "%s: rx_clk %s at the port registers, mean %.1f ps, %.1f ps at most from it (%s)" \
+    $report_label $edge $mean $far [join [sta::scenes] {, }]]
+}

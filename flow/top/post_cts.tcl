@@ -403,6 +403,151 @@ puts [format "post_cts: rx_clk trunk of %d repeaters to stage 2 at %.1f um, arms
   [ord::dbu_to_microns [expr {[dict get $centres 3] - $trunk_x1}]] \
   [join [lmap stage {1 2 3} {llength [dict get $entries $stage]}] /] [llength [concat $upper $dummies]]]
 
+# Rebuild each stage's gated subtree as a spine along its fence, from a
+# root buffer beside the clock gate through a buffer in each half of the
+# fence to one leaf buffer per cluster of at most 16 registers. The
+# registers are split by x, so each cluster is a slice of the fence about
+# 1.5 um wide and 10 um high, and its leaf wire runs upright on M3 and M5,
+# which the pass-through leaves free. The builder's leaves lay along the
+# rows, 10 to 16 um wide and 1 to 3 um high on M2, which the pass-through
+# fills, and global route took them out of the fences (stage 1's
+# registers 757.1 to 974.0 ps, run top-grt-7).
+set clock_buffer_file [open $::env(PLATFORM_DIR)/lists/clock_buffers.txt r]
+set leaf_master [[ord::get_db] findMaster [lsearch -inline -glob [split [read $clock_buffer_file] \n] BUFx12*]]
+close $clock_buffer_file
+set spine_cluster 16
+foreach stage {1 2 3} {
+  set gate [$block findInst u_passthru/u_stage$stage/u_gate/u_icg]
+  set gated [[$gate findITerm GCLK] getNet]
+
+  # Take the builder's cells off, down to the registers
+  set sinks {}
+  set cells {}
+  set nets [list $gated]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        lappend cells $inst
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach inst $cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net [lrange $nets 1 end] {
+    odb::dbNet_destroy $net
+  }
+
+  # Split the registers by x into clusters of equal size
+  set sinks [lmap pair [lsort -integer -index 0 [lmap iterm $sinks {
+    list [lindex [[$iterm getInst] getLocation] 0] $iterm
+  }]] {lindex $pair 1}]
+  set count [expr {int(ceil([llength $sinks] / double($spine_cluster)))}]
+  set size [expr {int(ceil([llength $sinks] / double($count)))}]
+  set leaves {}
+  set widest 0.0
+  for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+    set cluster [lrange $sinks $first [expr {$first + $size - 1}]]
+    set xs [lmap iterm $cluster {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $cluster {lindex [[$iterm getInst] getLocation] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set widest [expr {max($widest, [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]])}]
+    lappend leaves [list $cluster $x $y]
+  }
+
+  # Put the root and the clock gate at the middle of the leaves
+  set root_x [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 1}]] / [llength $leaves]}]
+  set root_y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 2}]] / [llength $leaves]}]
+  $gate setLocation $root_x $root_y
+  set spine [place_clock_buffer $driver_master rx_clk_spine$stage $gated $root_x $root_y]
+
+  # Feed each half of the leaves from a buffer in its middle. One root
+  # buffer driving all 33 leaves over 46 um read 83.6 ps of slew at the far
+  # leaf at TT at global route (run top-grt-12).
+  set half [expr {([llength $leaves] + 1) / 2}]
+  set index 0
+  foreach part [list [lrange $leaves 0 [expr {$half - 1}]] [lrange $leaves $half end]] side {west east} {
+    set x [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 2}]] / [llength $part]}]
+    set half_root [place_clock_buffer $driver_master rx_clk_spine${stage}_$side [buffer_output $spine] $x $y]
+    foreach leaf $part {
+      lassign $leaf cluster x y
+      set driver [place_clock_buffer $leaf_master rx_clk_spine${stage}_leaf_[incr index] [buffer_output $half_root] $x $y]
+      foreach iterm $cluster {
+        $iterm connect [buffer_output $driver]
+      }
+    }
+  }
+  puts [format "post_cts: rx_clk stage %d spine of %d leaves for %d registers, %d builder cells removed, clusters %.1f um wide at most" \
+    $stage [llength $leaves] [llength $sinks] [llength $cells] $widest]
+}
+
+# Pull each stage's other subtrees to the registers or the gate that they
+# clock. The builder's buffers below the cut stay where it put them for
+# its own tree: stage 1's ungated registers hung on a buffer at x = 166 um,
+# 80 um east of them (67.5 ps of slew at SS after the tree, 237.2 ps at
+# global route in run top-grt-7), and stage 3's gate on two buffers about
+# 100 um west of it. Keep the first buffer, move it to the middle of its
+# loads and take the buffers below it off.
+set pulled 0
+dict for {stage iterms} $entries {
+  foreach iterm $iterms {
+    set head [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$head getMaster] getName]]} continue
+    set sinks {}
+    set cells {}
+    set nets [list [buffer_output $head]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach load [[lindex $nets $index] getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+          lappend cells $inst
+          set output [$inst findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        } else {
+          lappend sinks $load
+        }
+      }
+    }
+    if {![llength $sinks]} continue
+    foreach load $sinks {
+      $load disconnect
+    }
+    foreach inst $cells {
+      odb::dbInst_destroy $inst
+    }
+    foreach net [lrange $nets 1 end] {
+      odb::dbNet_destroy $net
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $sinks {lindex [[$load getInst] getLocation] 0}]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $sinks {lindex [[$load getInst] getLocation] 1}]] / [llength $sinks]}]
+    $head setLocation $x $y
+    foreach load $sinks {
+      $load connect [buffer_output $head]
+    }
+    incr pulled [llength $cells]
+    puts [format "post_cts: rx_clk stage %d, %s moved to %.1f %.1f um beside its %d loads" $stage [$head getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $sinks]]
+  }
+}
+puts "post_cts: rx_clk stages, $pulled builder cells below the first buffers removed"
+estimate_parasitics -placement
+
 # Bring each stage, then each subtree, to the latest at the slow corner
 foreach {level round} {stage 1 subtree 1 subtree 2} {
   set means {}
