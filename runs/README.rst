@@ -427,3 +427,12 @@ the routed layout.
      - 108 (all M6)
      - not routed
      - 203,485 die, 49,437 cells after the tree
+   * - carrier-eco-2
+     - partition
+     - timing ECO on carrier-route-5 (SDC read again on the extracted tree, 211 port registers at the fastest threshold); reroute not finished
+     - +10.0 before the reroute (flow's reading)
+     - 0 before the reroute
+     - +4.0 (fast) before the reroute, 274 hold buffers
+     - (not rerun)
+     - 2,908 router violations after 5 reroute iterations (variant eco, saved SDC)
+     - 382 cells new or changed

@@ -9,6 +9,16 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+
+# Read the constraints again on the extracted tree. The saved SDC keeps the
+# port delays' reference register of global route, whose arrival moved
+# 13 ps after routing (run carrier-route-5). The loads that the SDC sets
+# are timed only once the extraction is read again.
+set ::clock_tree_built 1
+source $::env(CARRIER_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -53,6 +63,29 @@ est::set_parasitics_src placement
 # estimate of a new net and its extraction. The scan control trees are
 # don't-touch and keep the buffers that placement planned for them.
 repair_design -slew_margin 10 -verbose
+
+# Swap the registers at the ends of port paths within the margin to the
+# fastest threshold. In run carrier-route-5 repair's swaps left the
+# port registers as they were, though a register's clock-to-output or setup
+# time was most of what the port budget missed by. The swap keeps every wire.
+set swapped 0
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(CARRIER_SETUP_MARGIN)] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if {![get_property $start is_port] && ![get_property $end is_port]} continue
+  foreach pin [list $start $end] {
+    if {[get_property $pin is_port]} continue
+    set register [get_cells -of_objects $pin]
+    set master [get_property $register ref_name]
+    if {[regexp {^(SDF\w+)_(L|R)$} $master -> base]} {
+      replace_cell $register ${base}_SL
+      incr swapped
+    }
+  }
+}
+puts "eco: $swapped port registers swapped to the fastest threshold"
+report_worst_slack -max
 
 # Repair setup with threshold swaps first, which keep every wire, and only
 # then with the moves that resize or add cells
@@ -106,12 +139,43 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "eco: $changed cells new or changed, [dict size $touched] nets to route again"
+
+# Route again the signal nets that the router's last iteration left in a
+# violation, since the incremental route keeps every other wire in place
+set markers 0
+set report [open $::env(RESULTS_DIR)/5_route_drc.rpt]
+foreach line [split [read $report] \n] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  incr markers
+  foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+    if {[regexp {^inst:} $source]} {
+      puts "eco: marker on a cell, left to the reroute of its nets: $source"
+      continue
+    }
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      error "eco: cannot read the marker source $source in: $line"
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $name from the route's marker: $line"
+    }
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+close $report
+puts "eco: $markers router markers left by the route, [dict size $touched] nets to route again in all"
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $changed cells new or changed, [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # Route the changed nets, and stop after eleven iterations, so that the
