@@ -10,7 +10,7 @@ carrier, with one mapper lane (`LANES` = 1). It is built for ASAP7 at 1.0 GHz
 at the slow corner, as eight copies of one hardened carrier partition
 (`dlfb_carrier`, eight SRAMs each) under a top of shared logic (`dlfb_top`).
 
-![Carrier partition, routed and filled, run carrier-route-4](runs/images/carrier-route-4.png)
+![Carrier partition at one lane, routed and filled, run carrier-route-5](runs/images/carrier-route-5.png)
 
 ![Top, routed and filled, run top-route-2](runs/images/top-route-2.png)
 
@@ -30,22 +30,24 @@ are those sign-offs unless a row names a later run.
 Since then the partition's SRAM columns stand in mirrored pairs around
 shared channels, its grid has straps 2.7 um apart, its tree gives the port
 registers their own leaves, and `scan_en` and `test_mode` are built as
-trees before it. The one-lane partition routes globally without overflow
-and within 9 ps of setup (runs carrier-grt-3 and carrier-grt-4), but its
-detailed route does not converge: the read side is packed into the east
-half of the south band, and the tree's balancing and hold buffers fill it
-to 85 to 94%. Placed at a density of 0.50 instead of 0.60 (run
-carrier-grt-5), the read side spreads over the whole band, the tree adds
-a sixth of the hold buffers, and global route ends without overflow, at
-setup -5.2 ps and hold +1.6 ps, with no bin over 75%. Its detailed route
-fell to 33 violations after 11 iterations before it was stopped, so the
-partition is not yet routed or signed off on these settings. The top has been
+trees before it. Placed at a density of 0.50, the one-lane partition
+routes globally without overflow (run carrier-grt-5) and its detailed
+route ends with 4 violations after 24 iterations (run carrier-route-5).
+Its sign-off passes routing, LVS, DRC and clocks (41.5 ps of clock slew at
+TT, port skew 24.6 ps) and fails on setup (-8.5 ps at SS on port paths),
+hold (-7.6 ps at FF), data-net slew (68 pins at SS), and the grid and IR
+checks, because the tree buffers had no supply connection. The final
+stage now makes that connection. The timing ECO, which now reads the
+constraints again on the extracted tree, reaches +10.0 ps setup and
++4.0 ps hold before its reroute, which has not yet converged (run
+carrier-eco-2), so the partition is not signed off. The top has been
 floorplanned, placed, clocked and globally routed on views written from
-the one-lane partition's global route (runs top-grt-6 and top-grt-7):
+the one-lane partition's global route (runs top-grt-6 to top-grt-14):
 receive port buffers at their pins, column clock feeds down the upright
-channels, an rx_clk trunk fed at the middle stage, 218 overflow, setup
--298 ps and hold -57 ps at SS, all estimates. Its grid joins every
-partition strap through via arrays (2.0% estimated drop), its chains cross
+channels, an rx_clk trunk fed at the middle stage with a spine in each
+pass-through stage, 108 overflow (all M6), setup -136 ps and hold -57 ps
+at SS, and tree and global-route setup 17.4 ps apart, all estimates. Its
+grid joins every partition strap through via arrays (2.0% estimated drop), its chains cross
 clock branches through lock-up latches, and the partition's views agree
 with flat timing.
 The open items are in `signoff/pending`.
@@ -57,32 +59,32 @@ parasitics. Each names the run in `runs/` that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition in sign-off: setup WNS -29.3 ps at SS, +16.6 ps at TT, +39.4 ps at FF (functional mode) | carrier-route-4 |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition in sign-off: setup WNS -8.5 ps at SS, +37.9 ps at TT, +61.7 ps at FF (functional mode) | carrier-route-5 |
 | | | top in sign-off on the partition's views: setup WNS -318.0 ps at SS, -141.7 ps at TT, -51.4 ps at FF (functional mode); flat through the routed partition -566.7 ps at SS (make flat-timing) | top-route-2 |
-| hold | 8 ps uncertainty | partition in sign-off: -3.4 ps at FF, +6.8 ps at SS | carrier-route-4 |
+| hold | 8 ps uncertainty | partition in sign-off: -7.6 ps at FF, +10.3 ps at SS | carrier-route-5 |
 | | | top in sign-off: -418.6 ps at SS and -304.5 ps at FF in the functional mode, -882.2 ps at SS in shift and capture | top-route-2 |
 | sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 at one lane, 1 GBd per carrier | bench-2 |
 | bench runs on the RTL | all pass | 9 of 9 | bench-2 |
 | coverage | 90% of lines and branches | 99.84% and 99.34% with the top's configuration, 99.51% and 98.34% with the partition's | bench-2 |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 with the top's configuration; 29 of 30, 18 of 20 with the partition's | bench-2 |
-| cells per partition | about 24,000 placed; corrected to 28,900 from the measured units | one lane: 28,796 synthesized, 28,926 placed; two lanes: 30,814 placed, 37,012 in the finished layout | carrier-place-3, carrier-route-4 |
+| cells per partition | about 24,000 placed; corrected to 28,900 from the measured units | one lane: 28,788 synthesized, 35,221 placed with taps, tree and hold buffers; two lanes: 30,814 placed, 37,012 in the finished layout | carrier-route-5, carrier-route-4 |
 | cells of the top's own logic | about 16,000 placed | 24,822 placed, 32,947 logic cells in the finished top | top-place-2, top-route-2 |
-| partition utilization | 52% | one lane: 51.8% at floorplan, 52% at placement; two lanes: 55.4% in the finished layout | carrier-place-3, carrier-route-4 |
+| partition utilization | 52% | one lane: 51.8% at floorplan, 52% at placement, 55.1% in the finished layout | carrier-place-3, carrier-route-5 |
 | outline | at most 20,855 um2 per partition, top at most 204,103 um2 at 1.485 to 1.515 | partition 126.576 x 160.380 um (20,300 um2) at the second freeze; top 552.528 x 368.280 um (203,485 um2, 1.500) on the one-lane views | carrier-place-3, top-grt-6 |
 | channels | at most 12 um | 9.9 um between columns, 10.3 um mid channel, 5.2 and 4.9 um margins | make channels on the placed top of the frozen RTL |
 | SLVT share at each level | at most 25% | partition 19.6%, top 7.1% in the finished layouts (make slvt-share) | carrier-route-4, top-route-2 |
 | frame strobe to every mapper | within four core cycles | four register stages on every carrier (make strobe-latency) | synthesized netlists |
-| global route overflow | none before detailed routing | partition 0 at two lanes; one lane with the paired array 0, then 12 after repair, and 0 after repair since carrier-grt-3; top 1,714, 518 on the floorplan from the track budget, 218 on the one-lane views | carrier-route-4, carrier-grt-2, carrier-grt-4, top-route-2, top-grt-4, top-grt-7 |
-| detailed route | no violation | partition 60 router violations and 5 LVS shorts at two SRAM pin edges, 2 DRC markers, after 24 iterations; one lane stopped, not converging, at 463 after 10 iterations and 1,766 after 7, and at density 0.50 stopped at the session's end with 33 after 11 | carrier-route-4, carrier-grt-3, carrier-grt-4, carrier-grt-5 |
+| global route overflow | none before detailed routing | partition 0 at two lanes; one lane with the paired array 0, then 12 after repair, and 0 after repair since carrier-grt-3 (0 in carrier-route-5); top 1,714, 518 on the floorplan from the track budget, 218 on the one-lane views, 108 with the stage spines | carrier-route-4, carrier-grt-2, carrier-grt-4, top-route-2, top-grt-4, top-grt-7, top-grt-14 |
+| detailed route | no violation | partition at one lane: 4 router violations after 24 iterations, and sign-off's routing, LVS and DRC pass; two lanes: 60 router violations, 5 LVS shorts and 2 DRC markers | carrier-route-5, carrier-route-4 |
 | | | top 4,334 router violations, 283 LVS shorts and 1,323 DRC markers in sign-off, after three iterations | top-route-2 |
 | setup uncertainty, hold | 3% of each period, 8 ps | in the SDC of both levels | early sign-off |
 | port budgets | as the specification lists | in the SDC, `signoff --early` passes on the placed partition | make early-carrier |
-| static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | in sign-off: partition 0.500% (VDD), 0.442% (VSS); top 6.757% (VDD), 6.562% (VSS). Estimates of the new grids, not signed off: partition 0.22% to 0.37%, top 2.01% (VDD), 2.34% (VSS) | carrier-route-4, top-route-2, carrier-grt-1, top-grt-4 |
+| static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | in sign-off: partition 0.500% (VDD), 0.442% (VSS) at two lanes, not run at one lane (open supply pins, fixed since); top 6.757% (VDD), 6.562% (VSS). Estimates of the new grids, not signed off: partition 0.22% to 0.37%, top 2.01% (VDD), 2.34% (VSS) | carrier-route-4, top-route-2, carrier-grt-1, top-grt-4 |
 | capacitance against OpenRCX | within 5% overall, R and C within 10% per layer | partition, on the run that the table is fitted on: per layer 0.0%, placement 0.0%, global route +13.6% (make rc-correlation) | carrier-route-4, rc-correlation-1 |
 | | | top with the same table: placement -11.8%, global route -4.0%, M5 capacitance -28.3% (make rc-correlation-top) | top-route-2, rc-correlation-1 |
-| post-CTS and post-global-route slack | within 25 ps of sign-off's | partition -10.7 ps after the tree, -9.5 ps after global route; top +292.9 ps after the tree, +3.1 ps after global route (make slack-correlation) | carrier-route-4, top-route-2 |
+| post-CTS and post-global-route slack | within 25 ps of sign-off's | partition at one lane 2.0 ps optimistic after the tree, 3.3 ps after global route; top +292.9 ps after the tree, +3.1 ps after global route (make slack-correlation); on the one-lane views the top's two stages are 17.4 ps apart | carrier-route-5, top-route-2, top-grt-14 |
 | scan shift through every chain | both levels | partition's eight chains at placement and routed; the top's ten chains through the eight partitions' routed netlist in the finished top (make scan-sim-top) | carrier-route-4, top-route-2 |
-| power | none in the specification | partition 57.8 mW, top 473.0 mW with its eight partitions, on the bench's workload at TT | carrier-route-4, top-route-2 |
+| power | none in the specification | partition 55.9 mW at one lane (57.8 mW at two), top 473.0 mW with its eight partitions, on the bench's workload at TT | carrier-route-5, carrier-route-4, top-route-2 |
 
 ## Using the repository
 
