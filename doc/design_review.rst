@@ -8,8 +8,9 @@ that failed on the plan as first written, with the fix that the
 specification now carries and the test or run that must show that it holds.
 R10 to R15 came from a second pass over the plan, L1 to L5 from the first
 full layout, R16 to R22 from a review of the plan as changed after
-it, and R24 to R32 from a review of the one-lane plan against runs
-carrier-grt-3, carrier-grt-4, top-grt-6 and top-grt-7. The bench runs are those of the top-level testbench, named by
+it, R24 to R32 from a review of the one-lane plan against runs
+carrier-grt-3, carrier-grt-4, top-grt-6 and top-grt-7, and R33 to R35 from
+the first routed one-lane partition. The bench runs are those of the top-level testbench, named by
 their ``+test`` argument. The status of each row follows the runs. The block
 has one mapper lane (``LANES`` = 1), so rows found at two lanes say how the
 bench covers them at one.
@@ -440,7 +441,10 @@ bench covers them at one.
        global route.
      - a bin map of the south band in the next partition global route,
        then a detailed route with no violation
-     - open
+     - open: at density 0.50 the busiest south-band bin is 75% at
+       global route (run carrier-grt-5), and the detailed route ends with
+       4 violations, all in one clock-gate hub of the read side, though
+       sign-off's routing, LVS and DRC pass (run carrier-route-5)
    * - R25
      - The tree balances every gated branch to the 90th percentile of the
        leaves (556.6 ps, 11 ps under the latest), with delay buffers on each
@@ -466,7 +470,8 @@ bench covers them at one.
      - R25 removes most chains. Keep a chain's buffers next to each other
        and split slow clock nets again after the last global route.
      - the clock slew report at global route at SS and TT
-     - open
+     - fixed: 52.3 ps at SS at global route (run carrier-grt-5) and
+       41.5 ps at TT in sign-off (run carrier-route-5)
    * - R27
      - The mid channel carries 516 pass-through nets across on 537 free
        tracks (96%), against the plan's 80%, which would need a 14.3 um
@@ -553,6 +558,41 @@ bench covers them at one.
      - The text follows the script.
      - this document
      - fixed in the text
+   * - R33
+     - The scan control trees are held don't-touch from placement on, and
+       ``global_connect`` skips a don't-touch cell, so the 366 tree buffers
+       of the routed one-lane partition had no supply connection. The
+       grid check failed on 732 pins and the IR analysis could not run
+       (run carrier-route-5).
+     - serious
+     - The final stage lifts the hold for the connection alone and stops
+       on any supply pin left on no net.
+     - the next partition sign-off's grid and IR groups
+     - fixed in the flow, not yet signed off
+   * - R34
+     - The port delays count from the register at the mean clock arrival,
+       found when the SDC is read. The saved SDC after routing still named
+       global route's register, 13 ps earlier than sign-off's, so the
+       flow's final report and the timing ECO read the port paths 13 ps
+       apart from sign-off (run carrier-route-5).
+     - serious
+     - The ECO reads the constraints again on the extracted tree, as
+       global route already does on its own parasitics.
+     - the ECO's setup reading against the next sign-off
+     - fixed in the ECO (-8.0 ps against sign-off's -8.5 ps on the same
+       layout, run carrier-eco-2)
+   * - R35
+     - The timing ECO's hold and slew buffers land among dense registers,
+       and routing their nets again leaves thousands of violations that
+       the reroute does not clear in 11 iterations (2,908 after 5 in run
+       carrier-eco-2, 183 after 11 in run carrier-eco-1).
+     - serious
+     - Leave less for the ECO: repair hold at global route with the
+       margin that routing took from it (+1.6 ps there, -7.6 ps after
+       routing), place the port registers' threshold before routing, and
+       give the ECO's new cells room or route them to convergence.
+     - a partition ECO whose reroute ends with no violation
+     - open
 
 Every row that a bench run covers also rests on the function checks of the
 RTL as frozen at one lane. The nine runs together reach 99.84% of its lines
