@@ -584,8 +584,9 @@ bench covers them at one.
    * - R35
      - The timing ECO's hold and slew buffers land among dense registers,
        and routing their nets again leaves thousands of violations that
-       the reroute does not clear in 11 iterations (2,908 after 5 in run
-       carrier-eco-2, 183 after 11 in run carrier-eco-1).
+       the reroute does not clear (2,853 after 7 iterations in run
+       carrier-eco-2, where it was stopped, and 183 after 11 in run
+       carrier-eco-1).
      - serious
      - Leave less for the ECO: repair hold at global route with the
        margin that routing took from it (+1.6 ps there, -7.6 ps after

@@ -434,5 +434,5 @@ the routed layout.
      - 0 before the reroute
      - +4.0 (fast) before the reroute, 274 hold buffers
      - (not rerun)
-     - 2,908 router violations after 5 reroute iterations (variant eco, saved SDC)
+     - reroute stopped, not converging, at 2,853 router violations after 7 iterations (variant eco, saved SDC)
      - 382 cells new or changed

@@ -73,11 +73,11 @@ Detailed route
 Routing the changed nets again did not converge in the time left. The
 ``eco`` variant's router went::
 
-    6,214  3,583  3,505  2,976  2,908   (iterations 0 to 4, about 6 minutes each)
+    6,214  3,583  3,505  2,976  2,908  2,876  2,853   (iterations 0 to 6, about 6 minutes each)
 
-The ``eco2`` variant was stopped during pin access, since at four threads
-it could not finish before the session's end, and the ``eco`` variant
-kept running (see below). In run carrier-eco-1 the same stage had gone
+It was stopped there, not converging. The ``eco2`` variant was stopped
+during pin access, since at four threads it could not have finished
+before the session's end. In run carrier-eco-1 the same stage had gone
 from 8,511 to 183 in 11 iterations. The new cells are hold and slew
 buffers among the read and write sides' registers, which leaves them
 little room, and the router rips up their neighbours.
