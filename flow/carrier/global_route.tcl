@@ -38,7 +38,7 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(CARRIER_GRT_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -setup_margin $::env(CARRIER_GRT_SETUP_MARGIN) \
-  -hold_margin $::env(CARRIER_HOLD_MARGIN) -max_buffer_percent 30 -verbose
+  -hold_margin $grt_hold_margin -max_buffer_percent 30 -verbose
 detailed_placement
 check_placement -verbose
 
@@ -48,11 +48,23 @@ check_placement -verbose
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# Buffer the nets that the new route made longer. Without this, a read
-# multiplexer gate drove 53 fF at 571 ps of slew into detailed routing
-# (carrier-grt-2).
+# Buffer the nets that the new route made longer, and repair setup and
+# hold again on it. Without the buffers a read multiplexer gate drove 53 fF
+# at 571 ps of slew into detailed routing (carrier-grt-2), and without the
+# repairs the new route left an output port 5.2 ps short of setup
+# (carrier-grt-5). The slew margin covers the detailed route's longer
+# wires, which left 68 data pins up to 16% over the limit at sign-off
+# (carrier-route-5).
 estimate_parasitics -global_routing
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(CARRIER_GRT_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -setup_margin $::env(CARRIER_GRT_SETUP_MARGIN) \
+  -hold_margin $grt_hold_margin -max_buffer_percent 30 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

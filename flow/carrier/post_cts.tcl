@@ -103,6 +103,29 @@ dict for {key count} $misses {
   puts "post_cts: hold misses $key $count"
 }
 
+# Swap the registers at the ends of port paths within the stage's margin
+# to the fastest threshold. A register's clock-to-output or setup time is
+# most of what a port budget misses by, and repair's own swaps left the
+# port registers as they were (carrier-route-5). The swap keeps the cell's
+# footprint.
+set swapped {}
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $::env(CARRIER_CTS_SETUP_MARGIN)] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if {![get_property $start is_port] && ![get_property $end is_port]} continue
+  foreach pin [list $start $end] {
+    if {[get_property $pin is_port]} continue
+    set register [get_cells -of_objects $pin]
+    if {[regexp {^(SDF\w+)_(L|R)$} [get_property $register ref_name] -> base]} {
+      replace_cell $register ${base}_SL
+      dict set swapped [get_full_name $register] 1
+    }
+  }
+}
+estimate_parasitics -placement
+puts "post_cts: [dict size $swapped] port registers swapped to the fastest threshold"
+
 # Repair setup, then hold
 repair_timing -setup -setup_margin $::env(CARRIER_CTS_SETUP_MARGIN) -repair_tns 100 -verbose
 
