@@ -9,8 +9,9 @@ specification now carries and the test or run that must show that it holds.
 R10 to R15 came from a second pass over the plan, L1 to L5 from the first
 full layout, R16 to R22 from a review of the plan as changed after
 it, R24 to R32 from a review of the one-lane plan against runs
-carrier-grt-3, carrier-grt-4, top-grt-6 and top-grt-7, and R33 to R35 from
-the first routed one-lane partition. The bench runs are those of the top-level testbench, named by
+carrier-grt-3, carrier-grt-4, top-grt-6 and top-grt-7, R33 to R35 from
+the first routed one-lane partition, and R36 from a reading of the
+interface specification alone against the RTL. The bench runs are those of the top-level testbench, named by
 their ``+test`` argument. The status of each row follows the runs. The block
 has one mapper lane (``LANES`` = 1), so rows found at two lanes say how the
 bench covers them at one.
@@ -127,7 +128,15 @@ bench covers them at one.
        and the core reset, the AXI4-Lite reset and all three together in
        each cycle of a register access between ``axil_aclk`` and ``clk``),
        and in every run ``pkt_tready`` and ``grant_tready`` following
-       ``rst_n`` by exactly 5 cycles each way
+       ``rst_n`` by exactly 5 cycles each way. Of the tests that the
+       requirements name, ``+test=resets`` runs each reset alone in
+       mid-traffic and an access in the first cycle after ``rst_n`` and
+       ``axil_aresetn``, and ``+test=passthru`` the beat in the first cycle
+       after ``rx_rst_n``. ``+test=reset_lengths`` runs the resets at their
+       minimum lengths, alone and together, from a random start and in each
+       cycle of a transfer between ``clk`` and ``axil_aclk``.
+       ``+test=workload`` is the sustained run that measures
+       ``lane_symbols_per_kcycle`` and gives the activity for power.
      - passes (bench-3)
    * - R8
      - The partition estimate synthesizes to 19,000, 21,600 and 24,200
@@ -422,10 +431,11 @@ bench covers them at one.
      - minor
      - Not changed in the RTL of the second freeze. The interface
        specification states the cycle, and the encoders are reset with
-       ``rst_n``, which empties them in the same cycles. The bench does not
-       check it.
-     - none
-     - open
+       ``rst_n``, which empties them in the same cycles.
+     - every run (``enc_in<k>_tready`` and ``enc_out<k>_tvalid`` low from
+       cycle 6 after ``rst_n`` falls, ``enc_in<k>_tready`` low in cycle 5
+       and high in cycle 6 after it rises)
+     - open in the RTL, the window checked
    * - R24
      - The partition's south band is 59.0% full at global route, but its
        east half, where the read side sits, grows from 1,016 um2 placed
@@ -594,6 +604,31 @@ bench covers them at one.
        give the ECO's new cells room or route them to convergence.
      - a partition ECO whose reroute ends with no violation
      - open
+   * - R36
+     - Read alone, the interface specification left outcomes that a
+       checker needs open or in conflict: whether a gap near
+       ``PAD_TIMEOUT`` pads a codeword, which it tied to internal events;
+       that the order of a grant and its packets never changes what is
+       packed, which a nonzero timeout contradicts; when ``CODEWORDS``,
+       ``DISCARDED``, ``DROPPED_LONG``, ``PADDED`` and ``STATUS`` change at
+       the pins; in which cycle the credits reload and the encoders
+       restart around ``rst_n``; at which ``axil_aclk`` edge an access is
+       taken after a core reset and what it reads; and an ``axil_aresetn``
+       pulse that overlaps only part of the stopped ``axil_aclk``.
+     - minor
+     - The specification gives each outcome from the RTL at the pins: the
+       start of every idle run and the pad's cycle, each counter's cycle or
+       window, the reload from cycle 6 after the fall, the encoders' window,
+       the handshake at the edge that ends cycle 9 after the rise, and the
+       ``axil_aresetn`` edges counted across the stop. No RTL was changed.
+     - every run (no credit pulse from cycle 6 after ``rst_n`` falls until
+       the readies rise), ``+test=reset_lengths`` (the first read after all
+       three resets, taken at the fourth edge after ``axil_aresetn``
+       rises), ``+test=resets`` (the read after ``rst_n`` at the edge that
+       ends cycle 9). The bench still allows 24 cycles of slack on the pad
+       decision and reads the counters only when the carriers are quiet.
+     - open: the pad cycle and the counter windows are not checked to the
+       cycle
 
 Every row that a bench run covers also rests on the function checks of the
 RTL as frozen at one lane. The nine runs together reach 99.84% of its lines

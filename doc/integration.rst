@@ -137,12 +137,16 @@ Around a core reset your chip must do the following.
 - Reset the eight encoders with ``rst_n``. An encoder cannot tell a core
   reset from ordinary back-pressure at its ports, and an encoder that is not
   reset offers the rest of an old codeword, which the carrier would pair
-  with the wrong region.
-- Let the packet engine reload ``PKT_CREDITS`` (2) credits for each carrier
-  while ``pkt_tready`` is low, and the scheduler ``REGION_CREDITS`` (4)
-  region credits for each carrier while ``grant_tready`` is low. Both are
-  low only while the core domain is in reset. Alternatively reset both with
-  ``rst_n``.
+  with the wrong region. Each encoder drops every word that it took up to
+  the edge that ends cycle 5 after ``rst_n`` falls, and must be empty when
+  ``enc_in<k>_tready`` rises again, in cycle 6 after ``rst_n`` rises.
+- Let the packet engine reload ``PKT_CREDITS`` (2) credits for each carrier,
+  and the scheduler ``REGION_CREDITS`` (4) region credits for each carrier,
+  once in a cycle from cycle 6 after ``rst_n`` falls, while ``pkt_tready``
+  and ``grant_tready`` are still low. Credit pulses can come until cycle 5,
+  the first cycle in which the readies are low, and the reload must replace
+  what they counted. No pulse comes from cycle 6 until the readies rise, in
+  cycle 5 after ``rst_n`` rises.
 - Start every carrier's packets afresh at a packet boundary, and start a new
   frame plan, because the carriers' buffers, regions and boundaries are
   cleared.
@@ -153,8 +157,11 @@ Around a core reset your chip must do the following.
 Reset your AXI4-Lite master with ``axil_aresetn``, since an access in flight
 there is abandoned without a response. ``axil_aclk`` does not run during a
 core reset, so an ``axil_aresetn`` pulse that lies inside a core reset is not
-seen. When you reset both domains, keep ``axil_aresetn`` asserted for its
-minimum length after ``axil_aclk`` has started again.
+seen, and the slave counts only the running ``axil_aclk`` edges of a pulse
+that overlaps the stop. When you reset both domains, keep ``axil_aresetn``
+asserted for its minimum length after ``axil_aclk`` has started again. The
+first access after a core reset has its handshake at the edge that ends
+cycle 9 after ``rst_n`` rises, at the earliest.
 
 Packet engine
 -------------
@@ -268,15 +275,22 @@ shifted with the ``clk`` chains and ``axil_aclk`` follows ``clk``. Chain
 ``i`` of the top (0 to 7) runs through chain ``i`` of every partition, in
 carrier order, and through a share of the top's own ``clk`` flops. Chains 8
 and 9 hold the pass-through stages. No chain mixes
-``clk`` and ``rx_clk``, and the chains have no lock-up latches. The chains
+``clk`` and ``rx_clk``. In shift, ``clk`` reaches the top's flops on three
+branches (the core tree, the divider's flop and the AXI4-Lite flops behind
+the clock select), and a chain that passes from one branch to another does
+so through a lock-up latch (``DHLx1``, named ``scan_lockup_*``), four in all
+in run top-shift-hold-2. The partitions' chains have none. The chains
 invert, because the scan flops have only a QN output, so your patterns must
-allow for the inversion of each flop along a chain.
+allow for the inversion of each flop along a chain. The scan ports have
+500 ps outside the block on each side, chains 0 to 7 on ``clk`` and 8 and 9
+on ``rx_clk``.
 
 The chain lengths follow the netlist, so take them from the hand-off
-netlist. In the layouts of runs carrier-route-4 and top-route-2 (two lanes)
-a partition chain held 880 or 881 flops, a top chain 0 to 7 held 7,414 or
-7,422 and chains 8 and 9 held 772 each. ``make scan-sim-top`` traces and
-shifts every chain of the finished top.
+netlist. In the two-lane layouts of runs carrier-route-4 and top-route-2 a
+partition chain held 880 or 881 flops, a top chain 0 to 7 held 7,414 or
+7,422 and chains 8 and 9 held 772 each. The one-lane chains have not been
+counted on a finished layout. ``make scan-sim-top`` traces and shifts every
+chain of the finished top.
 
 Physical integration
 --------------------
@@ -284,58 +298,72 @@ Physical integration
 The block's outline, the routing layers and the power grid are given in the
 specification, sections Floorplan, Routing layers and Power. The LEF
 (``dlfb_top.lef``) gives the outline and every pin, and the partition's LEF
-gives its own. The outline and the top's floorplan are being redone for one
-lane, so take their figures from the specification and the run records.
+gives its own. At one lane the top is 552.528 x 368.280 um and a partition
+126.576 x 160.380 um (runs top-grt-6 and carrier-place-3).
 
-.. list-table:: Pins by edge
+.. list-table:: Pins by edge, ``LANES`` = 1 (run top-grt-6)
    :header-rows: 1
 
    * - edge
      - groups
-     - layer (run top-route-2)
+     - pins
+     - layer
    * - north
      - ``pkt_*``, ``grant_*``, ``axil_*``, ``frame_strobe``, ``clk``,
        ``rst_n``, ``scan_*``, ``test_mode``
+     - 823
      - M5
    * - south
      - the carrier groups ``enc_out<k>_*``, ``enc_in<k>_*`` and
        ``sym<k>_*``, carriers 0 to 7 from west to east
+     - 1,320
      - M5
    * - west
-     - ``rx_clk``, ``rx_rst_n``, ``rx_in_*``
+     - ``rx_clk``, ``rx_rst_n``, ``rx_in_*``, centred on the mid channel
+     - 516
      - M4
    * - east
-     - ``rx_out_*``
+     - ``rx_out_*``, centred on the mid channel
+     - 514
      - M4
 
 The block routes signals on M1 to M7 and its power mesh on M8 and M9. A
 partition owns M1 to M5 under its outline, with M1 and M2 rails, M5 straps
-that are its supply pins and a macro grid to the SRAMs' M4 supply pins. The
-top's M8 and M9 mesh reaches every partition's M5 straps, and its M9 straps
-are the block's supply pins. Feed the mesh at the bump positions that
-``flow/top/bumps.tcl`` writes (a 16 um pad every 40 um for each rail, VSS
-between the VDD pads), which the top's sign-off configuration names as its
-feed points. The block's share of the static drop is 3% per rail, 2.5% in
-the top's grid and 0.5% in each partition.
+(0.12 um wide, 2.7 um apart) that are its supply pins, and a
+macro grid to the SRAMs' M4 supply pins. The top's M8 straps run in VDD and
+VSS pairs on the partitions' current lines and reach every partition strap
+through via arrays on M6 and M7. Its M9 straps, 2.4 um wide with 1.6 um
+between them every 8 um over the whole die, are the block's supply pins.
+Feed them at the bump positions that ``flow/top/bumps.tcl`` writes: 16 um
+pads in rows along the partitions' current lines, each rail's bumps at most
+40 um apart and VDD and VSS alternating every 20 um along a row. The top's
+sign-off configuration names those positions as its feed points, five
+along every M9 strap under each pad. The block's share of the static drop
+is 3% per rail, 2.5% in the top's grid and 0.5% in each partition.
 
-.. list-table:: Power at TT (0.70 V) on the bench's workload
+.. list-table:: Power and current at TT (0.70 V) on the bench's workload
    :header-rows: 1
 
    * - part
      - power
      - current
      - run
-   * - a partition
+   * - a partition, one lane
+     - 55.9 mW
+     - 79.9 mA
+     - carrier-route-5
+   * - a partition, two lanes
      - 57.8 mW
-     - 83 mA
+     - 82.6 mA
      - carrier-route-4
-   * - the block, with its eight partitions
+   * - the block with its eight partitions, two lanes
      - 473.0 mW
      - 676 mA
      - top-route-2
 
-These are the figures of the two-lane layouts. The specification's estimate
-is 40 mW a partition and 350 mW for the block.
+The block's figure at one lane has not been measured. The eight partitions
+draw 98% of the block's power (run top-route-2), so plan the supply for
+eight times a partition's current and about 11 mW for the top's own logic.
 
 Hand-off views
 --------------
@@ -385,6 +413,8 @@ Conditions of the Liberty and the abstract
 Both levels' Liberty views are written by ``write_timing_model`` from the
 final layout with its routed SPEF, in one session a corner, because with
 several corners loaded every view took the slow corner's clock-to-output.
+The partition's views (``flow/top/carrier_abstract.tcl``) and the top's
+(``flow/handoff/top_views.tcl``) differ in input slew and variation.
 
 .. list-table::
    :header-rows: 1
@@ -405,18 +435,27 @@ several corners loaded every view took the slow corner's clock-to-output.
        (``min_clock_tree_path`` and ``max_clock_tree_path``), and no source
        latency
    * - input slew
-     - ideal (0 ps). The driving cells of the SDC are left out, because
+     - The driving cells of the SDC are left out, because
        ``write_timing_model`` would count the clock port's driver into
-       every arc. Setup and hold constraints are single values at that slew.
+       every arc. The partition's setup and hold checks are tables over the
+       data pin's transition, 5 to 2,560 ps, and its data inputs are timed
+       from the clock's edge without the port budgets. The top's checks are
+       single values at an ideal (0 ps) edge.
    * - output load
      - tables of each output's delay over the load (1.44 to 92.16 fF, and
        up to 737 fF at some of the top's outputs), so no single load is
        built in
    * - variation
-     - the SDC's 5% on cells and nets, and 10% on the SRAM, were in effect
-       when the views were written
+     - ``write_timing_model`` leaves the SDC's derates (5% on cells and
+       nets, 10% on the SRAM) out. The partition's view adds to each check
+       the slack that the derates take from it, so its checks hold the
+       variation and its clock-to-output arcs do not. The top's view holds
+       none, so time it with your own derates.
    * - parasitics
-     - the final stage's extraction by OpenRCX with the kit's rules
+     - the final stage's extraction by OpenRCX with the kit's rules. A
+       partition view written from an earlier stage takes that stage's
+       parasitics, and the top's runs top-grt-6 to top-grt-14 used views
+       from the one-lane partition's global route, which are estimates.
 
 The partition's LEF covers its whole outline with obstructions on M1 to M5,
 which the partition owns, and has its pins and its supplies on M5. The
@@ -455,22 +494,26 @@ Open items
 The design is not signed off. Every miss stands in ``signoff/pending`` with
 its figure and run. Those that bear on integration are these.
 
-- The views of the current layouts are those of the two-lane design (runs
-  carrier-route-4 and top-route-2). The one-lane design, with its new
-  partition outline and top floorplan, has not been taken to GDS, so its
-  views, pin counts and chain lengths are not yet built.
-- The top misses setup (-318.0 ps at SS) and hold (-418.6 ps at SS in
+- The one-lane partition has been routed and judged by sign-off (run
+  carrier-route-5). It passes routing, LVS, DRC and clocks, and misses
+  setup by 8.5 ps at SS on port paths, hold by 7.6 ps at FF and slew on 68
+  data pins at SS. Its grid and IR checks could not run, because the scan
+  control tree buffers had no supply connection, which the final stage now
+  makes. The timing ECO reaches +10.0 ps setup and +4.0 ps hold before its
+  reroute, which has not converged (run carrier-eco-2).
+- The one-lane top has been taken to global route only, on views written
+  from the partition's global route: 108 overflow on M6, setup -136.1 ps and
+  hold -57.1 ps at SS, all estimates (run top-grt-14). Its views, netlist,
+  GDS and chain lengths are therefore not yet built. The hand-off views
+  that exist are those of the two-lane layouts (runs carrier-route-4 and
+  top-route-2), which miss setup (-318.0 ps at SS), hold (-418.6 ps in
   ``func``, -882.2 ps in ``shift`` and ``capture``), routing, LVS, DRC and
-  static IR drop (6.8% against its 2.5% share) in run top-route-2. The
-  hold miss in shift runs from the divider's flop into the AXI4-Lite flops'
-  scan inputs. The specification calls for a lock-up latch where a chain
-  crosses the two clock branches of the divider bypass, or separate chains
-  there, once the cause is confirmed.
-- The partition misses setup by 29.3 ps at SS and hold by 3.4 ps at FF, and
-  has router violations, LVS shorts and DRC markers at two SRAM pin edges,
-  in run carrier-route-4.
+  static IR drop (6.8% against the top's 2.5% share).
 - The estimates of total wire capacitance miss the 5% limit, and the top's
-  clock tree stage misses the 25 ps slack correlation (Focsani-DLFB flow
-  baseline, sections Layer RC table and Stage margins).
-- The top's pins are on M5 and M4 in run top-route-2, and the specification
-  places them on M7 and M6.
+  tree stage misses the 25 ps slack correlation on the two-lane layout
+  (Focsani-DLFB flow baseline, sections Layer RC table and Stage margins).
+- ``enc_in<k>_tready`` can still be high in cycle 5 after ``rst_n``
+  falls, when the partition is already in reset, so a coded word given at
+  that edge is lost (design review, row R23). It is not changed in the RTL
+  of the second freeze, and resetting the encoders with ``rst_n`` covers
+  it.

@@ -126,7 +126,9 @@ The core reset meets an AXI4-Lite access as follows. ``axil_aclk`` is
 stopped, so the slave sees the reset only at the first ``axil_aclk`` rising
 edge after it, the edge that ends cycle 5 after the pin rises. From cycle 6
 after the pin falls through cycle 6 after it rises, a hold flag keeps
-``AWREADY``, ``WREADY`` and ``ARREADY`` low.
+``AWREADY``, ``WREADY`` and ``ARREADY`` low. The flag changes only the
+readies. ``BVALID``, ``RVALID`` and the response and read data outputs keep
+their values while ``axil_aclk`` is stopped.
 
 .. list-table:: Core reset against an AXI4-Lite access
    :header-rows: 1
@@ -134,39 +136,77 @@ after the pin falls through cycle 6 after it rises, a hold flag keeps
    * - state of the access when ``axil_aclk`` stops
      - outcome
    * - not yet accepted (no handshake, readies low or high)
-     - No handshake is made during the reset. The access is taken after it
-       as a new access, with its ready at the second ``axil_aclk`` edge
-       after the reset at the earliest, and ends with OKAY on the reset
-       values.
+     - No handshake is made during the reset. A ready that was high when
+       ``axil_aclk`` stopped falls in cycle 6 after the pin falls, and the
+       slave drops that offer at the first ``axil_aclk`` edge after the
+       reset. The access is then taken as a new one. Its ready rises at the
+       second edge after the reset, the edge that ends cycle 7 after the pin
+       rises, and its handshake is at the third, the edge that ends cycle 9.
+       It ends like any other access (section Registers). A read returns the
+       register's value in cycle 12 after the pin rises for a top register,
+       or 14 for a carrier register. That is the reset value unless traffic
+       taken from cycle 5 on has changed it, so a strobe in cycle 5 already
+       counts in ``MISSED`` and a grant in cycle 5 in ``REJECT_INFO``. An
+       unmapped address gets SLVERR.
    * - address handshake made, no response yet
      - Ends with SLVERR. ``BVALID`` or ``RVALID`` rises at the first
        ``axil_aclk`` edge after the reset, and ``RDATA`` is 0. A write
        caught so has no effect after the reset, because the reset clears
        whatever it changed.
    * - response valid and not yet taken
-     - The response stays as it was, OKAY or SLVERR, because the slave's
-       outputs do not change while ``axil_aclk`` is stopped. The master
-       takes it at the first ``axil_aclk`` edge after the reset. The
-       reset has cleared what a write changed.
+     - The response stays as it was, OKAY or SLVERR. The master takes it at
+       the first ``axil_aclk`` edge after the reset. The reset has cleared
+       what a write changed.
 
-An ``axil_aresetn`` pulse is seen only in running ``axil_aclk`` cycles, so a
-pulse that lies wholly inside a core reset is not seen, and the core reset's
-outcome above applies. When you reset both domains, keep ``axil_aresetn``
-low for its 4 cycles after ``axil_aclk`` has started again. The access that
-the core reset caught can then still end with SLVERR at the first
-``axil_aclk`` edge, before the slave's own reset takes effect two edges
-later. Your master is in reset then and must ignore it. ``rx_rst_n`` is
-independent of both, so all three resets together, released in any order,
-act as each does alone.
+The slave's reset synchronizer keeps its state while ``axil_aclk`` is
+stopped. Number the running ``axil_aclk`` rising edges as if the stop were
+not there. After every edge that follows one at which ``axil_aresetn`` was
+sampled low, the readies are low, and every edge that comes two edges after
+one at which it was sampled low resets the slave. This gives the outcome of
+any ``axil_aresetn`` pulse around a core reset.
 
-The packet engine and the scheduler must reload their credits while
-``pkt_tready`` and ``grant_tready`` are low, ``PKT_CREDITS`` (2) per carrier
-and ``REGION_CREDITS`` (4) per carrier. The engine must start each
+- A pulse that lies wholly inside the stop meets no running edge, is not
+  seen, and the core reset's outcome above applies.
+- A pulse that meets running edges before the stop, after it or on both
+  sides acts through those edges alone. It is shorter than its minimum
+  length unless it meets at least 4 of them.
+- If the pin was sampled low at the last but one running edge before the
+  stop or earlier, the slave is reset at the first edge after the reset, so
+  the access that the core reset caught ends with no response. Otherwise
+  that access can still end with SLVERR at the first edge, and the slave's
+  own reset follows two edges after the first edge that samples the pin low.
+  Your master is in reset then and must ignore that response.
+- The first access after ``axil_aresetn`` rises has its ready at the third
+  edge that samples the pin high and its handshake at the fourth, and never
+  before the edges that end cycles 7 and 9 after ``rst_n`` rises.
+
+When you reset both domains, keep ``axil_aresetn`` low for its 4 cycles after
+``axil_aclk`` has started again. ``rx_rst_n`` is independent of both, so it
+acts as it does alone whatever the other two do.
+
+The packet engine and the scheduler must reload their credits,
+``PKT_CREDITS`` (2) and ``REGION_CREDITS`` (4) per carrier, once in a cycle
+from cycle 6 after ``rst_n`` falls, while ``pkt_tready`` and
+``grant_tready`` are still low. ``pkt_credit`` and ``grant_credit`` pulses can
+still come in cycles 0 to 5, the last of them in cycle 5, the first cycle in
+which the readies are low. They return credits that the reset clears as
+well, so the reload replaces whatever they counted. No pulse comes from
+cycle 6 until the readies have risen again. The engine must start each
 carrier's packets afresh at a packet boundary after the reset, because the
 carriers' buffers are cleared and a continued packet is taken as a new one.
-The encoders must be reset with ``rst_n`` and drop every codeword that they
-hold, in both directions, because ``enc_in<k>_tready`` is low in normal
-operation too and cannot mark a reset.
+
+The encoders must be reset with ``rst_n``, because ``enc_in<k>_tready`` is
+low in normal operation too and cannot mark a reset. Each encoder drops
+every codeword that it holds, in both directions: the payload words taken on
+``enc_out<k>_*`` up to the edge that ends cycle 5 after the fall, and the
+coded words not yet taken on ``enc_in<k>_*`` by that edge. From cycle 6
+after the fall through cycle 5 after the rise, ``enc_out<k>_tvalid`` and
+``enc_in<k>_tready`` are low, so the encoder's ``enc_out<k>_tready`` and
+``enc_in<k>_tvalid`` are ignored then. The encoder must take payload words
+from cycle 5 after the rise, although the first one comes only after a
+region has been granted and packed. ``enc_in<k>_tready`` rises in cycle 6
+after the rise, and from then on the encoder may offer only words of
+codewords that it took after the reset.
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation. With
 ``test_mode`` at 1, ``axil_aclk`` is ``clk`` and runs through a core reset,
@@ -600,12 +640,7 @@ A packet waits in the buffer while the carrier has no current region. The
 credits of dropped and discarded beats are returned as usual. A region is
 closed by a newer tag even when its current codeword is empty, and every
 remaining codeword then goes out as padding only. Those codewords count in
-``CODEWORDS`` but not in ``PADDED``. The carrier compares tags only when a
-packet is at the head of its buffer and a region is current. The order in
-which a grant and its packets reach the carrier therefore does not change
-what is packed, only when. A packet reaches the head of an empty buffer 4
-cycles after its handshake, and an accepted grant becomes the current
-region 21 cycles after its handshake when the carrier has no other region.
+``CODEWORDS`` but not in ``PADDED``.
 
 When the carrier is between packets with its buffer empty for
 ``PAD_TIMEOUT`` cycles in a row, it pads the current codeword to its end,
@@ -630,6 +665,48 @@ it in ``PADDED``. The idle cycles and the pad follow these rules.
 - A write to ``PAD_TIMEOUT`` is compared with the running count from the
   cycle in which the new value takes effect (section Registers), so the
   pad can start one cycle later.
+
+At the pins, a beat taken in cycle h is at the head of an empty buffer in
+cycle h + 4, and a run starts in the cycle a that the table gives.
+
+.. list-table:: Start of an idle run
+   :header-rows: 1
+
+   * - the run follows
+     - cycle a
+   * - a packet that leaves bytes free in its codeword, or a dropped or
+       discarded packet
+     - p - 2, for the ``pkt_credit[k]`` pulse p of the packet's last beat
+   * - a region becoming current
+     - the later of 22 after its grant's handshake, when the carrier took
+       no other grant in the 13 cycles before, and g - 1, for the
+       ``grant_credit[k]`` pulse g of the region before, when no other
+       credit of the carrier waits in the top's queue
+   * - a pad, or a packet that fills its codeword to the last byte
+     - free, from 2 cycles after the pad starts, or from p - 2 after the
+       packet, up to 3 cycles before the codeword's ``tlast`` word is first
+       valid on ``enc_out<k>_*``
+
+With T above 0 the carrier pads in cycle a + T when its next beat is taken
+in cycle a + T - 3 or later, and does not pad when the beat is taken in
+cycle a + T - 4 or earlier. Where a is free, a checker must accept either
+outcome for a beat taken between the two cycles that the bounds of a give,
+and may rely on the outcome outside them. Either way a pad starts only
+between packets. The codeword then holds the packets up to the gap, zeros
+to its end, and the next packet starts the next codeword. The pad bytes
+count as used bytes in the fit of later packets of the region.
+
+The carrier compares tags only when a packet is at the head of its buffer
+and a region is current. With ``PAD_TIMEOUT`` at 0, the order in which a
+grant and its packets reach the carrier therefore changes only when they are
+packed. With T above 0 it changes what is packed as well, unless the
+region's first beat is taken in cycle a + T - 4 or earlier, which for a
+carrier with no other region is 18 + T cycles after the grant's handshake.
+A region whose packets come later is current without them, so its current
+codeword goes out as padding only, and so does another after every further
+run of T idle cycles. Each such codeword counts in ``PADDED`` and leaves
+the region one codeword less for its packets, which can then be dropped in
+``DROPPED_LONG``.
 
 The timeout bounds the wait, so the symbol port keeps its rate even when the
 engine has no packets for a region, for any ``PAD_TIMEOUT`` from 1 to 255
@@ -806,15 +883,18 @@ The AXI4-Lite slave decodes ``axil_awaddr`` and ``axil_araddr`` bits 11:2,
 so address bits 1:0 are ignored and an unaligned address reaches the aligned
 register. It takes one access at a time.
 
-- ``AWREADY`` and ``WREADY`` rise together, one ``axil_aclk`` cycle after
-  the slave sees both ``AWVALID`` and ``WVALID`` high, and stay high for
-  that one cycle. With ``AWVALID`` alone the slave waits for ``WVALID``.
-- ``ARREADY`` rises one ``axil_aclk`` cycle after the slave sees
-  ``ARVALID`` and stays high for that one cycle.
-- When a write (both valids) and a read are offered at the same edge, the
+- An idle slave that samples both ``AWVALID`` and ``WVALID`` high at an
+  ``axil_aclk`` rising edge E raises ``AWREADY`` and ``WREADY`` together
+  after E, for one cycle, so the handshake is at edge E + 1. With
+  ``AWVALID`` alone the slave waits for ``WVALID``.
+- An idle slave that samples ``ARVALID`` high at edge E, and not both write
+  valids, raises ``ARREADY`` after E for one cycle, and the handshake is at
+  E + 1.
+- When both write valids and ``ARVALID`` are sampled at the same edge, the
   slave takes the write. ``ARREADY`` stays low, and the read waits until
   the write's response has been taken. With ``AWVALID`` alone and
-  ``ARVALID``, the read goes first.
+  ``ARVALID``, the read goes first. A read sampled at an earlier edge than
+  the write valids is taken first, so a write cannot overtake it.
 - The readies stay low from the handshake until the response has been taken
   and the core side is idle again. ``BREADY`` or ``RREADY`` held low
   therefore holds off the next access.
@@ -993,9 +1073,9 @@ that returns the value of that cycle or a later one sees it.
      - the grant's handshake
      - 8
    * - ``STATUS`` bits 2:0, down
-     - the carrier packs the region's last byte, 3 cycles before its
-       credit pulse
-     - 1
+     - the ``grant_credit[k]`` pulse that returns the region's credit
+     - -2, and q cycles earlier when q credits of the carrier wait ahead of
+       it in the top's queue (section Grants and regions)
    * - ``FRAMES``, ``MISSED`` for a strobe
      - ``frame_strobe`` at the pin
      - 4
@@ -1006,16 +1086,20 @@ that returns the value of that cycle or a later one sees it.
      - ``frame_strobe`` at the pin, and the frame's last symbol in cycle L
      - 3, and low from L - 4
    * - ``CODEWORDS``
-     - the codeword's last word enters the carrier's output stage
-     - 1, which is no later than the cycle in which its ``tlast`` word is
-       taken, and earlier while ``enc_out<k>_tready`` is low
+     - the codeword's ``tlast`` word first valid on ``enc_out<k>_*``
+     - 0 when ``enc_out<k>_tready`` was high in the 2 cycles before it,
+       else free, from 2 cycles after word ceil(K / 64) - 3 of the codeword
+       is first valid up to 0
    * - ``DISCARDED``, ``DROPPED_LONG``
-     - the carrier decides on the packet at the head of its buffer, before
-       its beats are removed
-     - 2
+     - the ``pkt_credit[k]`` pulse of the packet's first beat
+     - -2
    * - ``PADDED``
-     - the pad starts
+     - the pad starts, in cycle a + T of section Packing
      - 2
+
+A read that samples ``CODEWORDS`` inside its window returns the old or the
+new count, and a checker must accept either. Before the window it returns
+the old count, and after it the new one.
 
 Where requests meet
 -------------------
@@ -1066,17 +1150,36 @@ carrier register's write or clear at the edge that ends cycle 5.
        cycle
      - both are returned, in consecutive cycles
    * - a grant and a packet of its region for one carrier in one cycle
-     - the packet waits in the buffer until the region is current
+     - the packet waits in the buffer until the region is current. With
+       ``PAD_TIMEOUT`` above 0 the order of a grant and its packets can
+       change what is packed, as section Packing gives
+   * - a carrier's next beat and its pad timeout
+     - the beat prevents the pad if it is taken in cycle a + T - 4 or
+       earlier, and comes after it if taken in cycle a + T - 3 or later
+       (section Packing)
+   * - credit pulses of different carriers in one cycle
+     - independent. Each carrier has its own credit count and queue at the
+       top, so any set of ``pkt_credit`` or ``grant_credit`` bits can pulse
+       in one cycle, and each pulse returns one credit of its own carrier
+   * - beats or grants for two carriers in one cycle
+     - cannot occur, because each port takes one beat or one grant a cycle
    * - a grant and a frame strobe in one cycle
      - independent, and the order is free, because a frame starts only from
        blocks already written
    * - a strobe while a frame is being sent
      - counted in ``MISSED``, see section Frames for the exact window
+   * - ``rst_n`` in the middle of a packet, a grant or a codeword
+     - a beat or a grant taken up to the edge that ends cycle 4 after the
+       pin falls, and an ``enc_out<k>_*`` or ``enc_in<k>_*`` word taken up
+       to the edge that ends cycle 5, is taken and lost with the reset. A
+       packet cut so must be started afresh after the reset
    * - ``rst_n`` during an AXI4-Lite access
      - as in section Clocks and resets
+   * - ``axil_aresetn`` during an access
+     - the access is abandoned, as in section Clocks and resets
    * - ``rst_n`` and ``axil_aresetn`` together
-     - as in section Clocks and resets. The slave's reset is seen only in
-       running ``axil_aclk`` cycles.
+     - as in section Clocks and resets, counting the running ``axil_aclk``
+       edges across the stop
 
 Partition port
 --------------

@@ -533,6 +533,18 @@ module dlfb_tb;
 
   // While the pin has been low for 8 cycles the core domain is in reset for sure.
   function automatic void check_reset_window(longint sampled);
+
+    // credits and encoder ports quiet from cycle 6 after the fall
+    if (s_rst_low_run >= READY_DELAY + 2 && ready_gate_armed) begin
+      if (s_pkt_credit !== '0 || s_grant_credit !== '0) begin
+        fail($sformatf("credit pulse in cycle %0d after rst_n fell", s_rst_low_run - 1));
+      end
+      for (int k = 0; k < CARRIERS; k++) begin
+        if (s_enc_in_tready[k] !== 1'b0 || s_enc_out_tvalid[k] !== 1'b0) begin
+          fail($sformatf("carrier %0d encoder port active in cycle %0d after rst_n fell", k, s_rst_low_run - 1));
+        end
+      end
+    end
     if (s_rst_low_run >= RESET_SURE) begin
       if (s_pkt_tready !== 1'b0 || s_grant_tready !== 1'b0) begin
         fail("pkt_tready or grant_tready high while the core domain is in reset");
@@ -550,6 +562,21 @@ module dlfb_tb;
       if (s_pkt_tready !== 1'b1 || s_grant_tready !== 1'b1) begin
         fail("pkt_tready or grant_tready still low 7 cycles after rst_n rose");
       end
+    end
+
+    // enc_in_tready rises in cycle 6 after the reset, and no credit pulse comes before the readies rise
+    if (s_last_low_length >= RESET_SURE && ready_gate_armed &&
+        (s_rst_high_run == READY_DELAY + 1 || s_rst_high_run == READY_DELAY + 2)) begin
+      for (int k = 0; k < CARRIERS; k++) begin
+        if (s_enc_in_tready[k] !== (s_rst_high_run == READY_DELAY + 2)) begin
+          fail($sformatf("carrier %0d enc_in_tready %b in cycle %0d after rst_n rose", k, s_enc_in_tready[k],
+                         s_rst_high_run - 1));
+        end
+      end
+    end
+    if (s_rst_n === 1'b1 && s_pkt_tready !== 1'b1 && ready_gate_armed &&
+        (s_pkt_credit !== '0 || s_grant_credit !== '0)) begin
+      fail("credit pulse after rst_n rose, before the readies");
     end
   endfunction
 
@@ -2424,8 +2451,17 @@ module dlfb_tb;
         repeat (4) @(posedge axil_aclk);
         @(negedge axil_aclk);
         axil_aresetn = 1'b1;
+        axil_release_cycle = cycle;
       end
     join
+
+    // the edges before and after the stop count as one run, so the read offered as the pin rises
+    // has its handshake at the fourth edge
+    axil_read(REG_ID, value, status, 1);
+    if (status != RESP_OKAY || value != ID_VALUE) begin
+      fail($sformatf("first read after all resets: response %0d data %08h", status, value));
+    end
+    check_first_access("first read after all resets");
     wait_cycles(20);
     check_reset_values();
     check_after_core_reset("after all resets");
