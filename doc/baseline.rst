@@ -298,8 +298,11 @@ the specification, section Stage margins.
        rounded up to 5 ps
    * - partition, after global route (``CARRIER_GRT_SETUP_MARGIN``)
      - 5 ps
-     - 10 ps
-     - 3.7 ps better than sign-off in run carrier-route-3, rounded up
+     - 15 ps
+     - setup: 3.7 ps better than sign-off in run carrier-route-3, rounded
+       up. Hold: 99% of the endpoints near a miss lost at most 14.9 ps from
+       this stage's estimate to extraction in run carrier-route-5 (run
+       carrier-grt-6), set in ``flow/carrier/pre_grt.tcl``
    * - partition, timing ECO (``CARRIER_SETUP_MARGIN``)
      - 10 ps
      - 4 ps
@@ -314,8 +317,9 @@ the specification, section Stage margins.
      - the partition's first margin, kept until the top's own correlation
        holds
 
-The hold margin of 10 ps (``CARRIER_HOLD_MARGIN``) keeps the few ps of hold
-that a partition loses when it is timed flat inside the top.
+The hold margin of 10 ps after the tree (``CARRIER_HOLD_MARGIN``) keeps
+the few ps of hold that a partition loses when it is timed flat inside the
+top.
 
 .. list-table:: Stage slack against sign-off (functional mode, SS)
    :header-rows: 1

@@ -865,7 +865,12 @@ Timing plan
 Setup uncertainty is 3% of each period (30, 60, 37.5 ps, and 300 ps in the
 10 ns test modes) and hold uncertainty is 8 ps. Timing uses 5% OCV on cells
 and nets, early and late, and 10% on the SRAMs, whose Liberty is typical
-only. SLVT cells are at most 25% of the cells at each level. Long paths are
+only. SLVT cells are at most 25% of the cells at each level. The partition's
+registers at the ends of port paths that come within the tree stage's setup
+margin are SLVT from the tree stage on, because a register's
+clock-to-output or setup time is most of what a port budget can miss by.
+Run carrier-grt-7 swapped 219 of them, and SLVT cells were 18.8% of the
+cells in run carrier-route-5 before. Long paths are
 cut in the RTL before the flow is tuned, with about 12 to 15 gate levels
 between flops.
 
@@ -1181,9 +1186,15 @@ both stages then read about 10 ps worse than sign-off, within the 25 ps
 allowed. The margins stay until a run whose worst paths are not port
 inputs shows otherwise.
 
-Hold is repaired with a margin of 10 ps after the tree and at global route,
-which covers the 4 to 6 ps that a partition's paths lose in the top's flat
-timing and the change from the stage's estimate to extraction. The ECO
+Hold is repaired with a margin of 10 ps after the tree, which covers the 4
+to 6 ps that a partition's paths lose in the top's flat timing, and of
+15 ps at global route. Endpoint by endpoint, from global route's estimate
+to the extracted layout of run carrier-route-5, 99% of the endpoints
+within 40 ps of a hold miss at FF lost at most 14.9 ps, and the SRAM input
+registers up to 24.0 ps, because their gated branches and the balancing
+chains in front of their launch leaves are estimated unevenly (run
+carrier-grt-6). A 25 ps margin at global route would take 5,130 hold
+buffers, so the ECO repairs the rest on the extraction. The ECO
 repairs from the routed extraction, whose hold reading equalled sign-off's
 (run carrier-route-4), so its 4 ps margin covers only the estimates of the
 nets that it adds. The link inputs of ``pkt_data`` have about 20 ps between

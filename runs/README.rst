@@ -445,3 +445,21 @@ the routed layout.
      - (not rerun)
      - reroute stopped, not converging, at 2,853 router violations after 7 iterations (variant eco, saved SDC)
      - 382 cells new or changed
+   * - carrier-grt-6
+     - partition
+     - tree stage with 219 port registers at the fastest threshold, global route with a 25 ps hold margin; stopped in the second route
+     - -2.8 after the tree, -5.7 at the first route (estimates)
+     - -5.7 at the first route
+     - -1.7 at the end of the first hold repair, 5,130 hold buffers
+     - extra iterations for overflow after the repair, stopped
+     - not routed
+     - 42,740 cells after the hold repair, no database written
+   * - carrier-grt-7
+     - partition
+     - tree stage as carrier-grt-6, global route with a 15 ps hold margin and setup, hold and slew repaired again after its second route
+     - -11.3 at global route after repair (estimate), cfg_rdata[26]
+     - -68.5 at global route after repair
+     - +3.6 at global route after repair, 1,526 hold buffers
+     - 0, and 0 after repair
+     - routed in carrier-route-6
+     - 20,300 die
