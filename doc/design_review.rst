@@ -602,6 +602,13 @@ bench covers them at one.
        margin that routing took from it (+1.6 ps there, -7.6 ps after
        routing), place the port registers' threshold before routing, and
        give the ECO's new cells room or route them to convergence.
+       Port registers now take the fastest threshold at the tree stage and
+       global route repairs hold to 15 ps (run carrier-grt-7). Routing in
+       rounds with every marker net cleared converged no faster (run
+       carrier-eco-3): the markers sit where the placement fills 10 um bins
+       to 70 to 84%, along the north edge's port flops and buffers and in
+       the read side's clock gate hub, so the ECO's cells need free sites
+       there.
      - a partition ECO whose reroute ends with no violation
      - open
    * - R36

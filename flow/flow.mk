@@ -150,7 +150,7 @@ CARRIER_ECO_RESULTS := $(call flow_results,carrier)/../eco
 carrier-eco: $(FLOW_BUILD)/carrier/stamps/eco.done
 
 $(FLOW_BUILD)/carrier/stamps/eco.sum: flow-force $(FLOW_BUILD)/carrier/stamps/final.done
-	$(call flow_sum,$(carrier_inputs) flow/carrier/eco.tcl $(carrier_final_inputs) \
+	$(call flow_sum,$(carrier_inputs) flow/carrier/eco.tcl flow/carrier/eco_wiring.tcl $(carrier_final_inputs) \
 	  $(call flow_results,carrier)/6_final.odb \
 	  $(call flow_reports,carrier)/5_route_drc.rpt)
 
@@ -162,6 +162,8 @@ $(FLOW_BUILD)/carrier/stamps/eco.done: $(FLOW_BUILD)/carrier/stamps/eco.sum
 	  $(call flow_reports,carrier)/5_route_drc.rpt $(CARRIER_ECO_RESULTS)/
 	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco_wiring.tcl RUN_LOG_NAME_STEM=6_eco_wiring
 	$(call flow_orfs,carrier) FLOW_VARIANT=eco $(carrier_final_hook) do-6_final.sdc do-6_report do-gds
 	@echo "carrier-eco: done in $$(( $$(date +%s) - $$(cat $(@D)/eco.start) )) s"
 	@$(flow_commit)

@@ -463,3 +463,12 @@ the routed layout.
      - 0, and 0 after repair
      - routed in carrier-route-6
      - 20,300 die
+   * - carrier-eco-3
+     - partition
+     - timing ECO on carrier-route-5 as carrier-eco-2, rerouted in rounds with every marker net cleared after each; stopped in the second round
+     - +10.0 before the reroute (flow's reading)
+     - 0 before the reroute
+     - +4.0 (fast) before the reroute, 274 hold buffers
+     - (not rerun)
+     - 4,283 markers after the first round (four iterations), 6,616 after two iterations of the second
+     - 382 cells new or changed

@@ -141,36 +141,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells new or changed, [dict size $touched] nets to route again"
 
-# Route again the signal nets that the router's last iteration left in a
-# violation, since the incremental route keeps every other wire in place
-set markers 0
-set report [open $::env(RESULTS_DIR)/5_route_drc.rpt]
-foreach line [split [read $report] \n] {
-  if {![regexp {^\s*srcs:} $line]} continue
-  incr markers
-  foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
-    if {[regexp {^inst:} $source]} {
-      puts "eco: marker on a cell, left to the reroute of its nets: $source"
-      continue
-    }
-    if {![regexp {^net:(.+)$} $source -> name]} {
-      error "eco: cannot read the marker source $source in: $line"
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "eco: no net $name from the route's marker: $line"
-    }
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-close $report
-puts "eco: $markers router markers left by the route, [dict size $touched] nets to route again in all"
-
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -178,52 +148,11 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# Route the changed nets, and stop after eleven iterations, so that the
-# route always ends with a layout.
-# The router can stop on a pin of an untouched cell that has no access
-# point left beside a new cell (DRT-1231). The nets of that cell alone
-# then lose their wires, and the route starts again, up to four times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter 10 -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt > 4 || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
-    error $message
-  }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name from: $message"
-  }
-  set cleared 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "eco: route stopped at [$inst getName] without pin access, its $cleared nets cleared"
-}
-
-# Report the port nets that the router lengthened by more than 5 um
-set longer 0
+# Save the repaired layout for the reroute, with the port nets' lengths
+set lengths [open $::env(RESULTS_DIR)/6_eco_port_lengths.txt w]
 dict for {name length} $port_lengths {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set grown [expr {([routed_length $net] - $length) / double($units)}]
-  if {$grown > 5.0} {
-    puts [format "eco: port net %s routed %.1f um longer" $name $grown]
-    incr longer
-  }
+  puts $lengths "$name $length"
 }
-puts "eco: $longer port nets routed longer"
-
-# Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+close $lengths
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco_placed.sdc
