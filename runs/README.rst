@@ -472,3 +472,12 @@ the routed layout.
      - (not rerun)
      - 4,283 markers after the first round (four iterations), 6,616 after two iterations of the second
      - 382 cells new or changed
+   * - carrier-grt-8
+     - partition
+     - placement to global route with the port flops packed at half density into 24 edge rows and one site of global placement padding; not kept
+     - -21.8 at global route after repair (estimate), a pkt_data port register
+     - -70.9 at global route after repair
+     - +0.2 at global route after repair; 4,829 hold buffers at the tree stage
+     - 0, and 0 after repair
+     - not routed; the north edge's bins unchanged (72 to 85%), the hub's up to 86%
+     - 20,300 die
