@@ -492,11 +492,10 @@ bench covers them at one.
        partitions' edges and budget them there.
      - ``make top-budget`` with that row, and no overflow in the channel at
        global route
-     - open: the layer budget (``make top-budget``) puts 429 of the 516
-       nets in the channel at 80% and 87 on M6 beside it at 30%; M6 held
-       back along the whole channel kept global route from converging (run
-       top-grt-10), and 20 channel cells still overflow on M6 (run
-       top-grt-14, 108 in all, 75 of them in the strip)
+     - fixed at global route: on the views of the routed partition no
+       layer overflows, in the channel or elsewhere (runs top-grt-15 to
+       top-grt-19), with the layer budget's 429 nets in the channel at 80%
+       and 87 on M6 beside it at 30%; not yet routed in detail
    * - R28
      - The budget counts only the upright tracks of the mid channel, while
        about 800 nets per column drop from M7 to the south row's M5 pins in
@@ -509,12 +508,13 @@ bench covers them at one.
        changes per routing cell.
      - a top global route with no link on M5 in an upright channel, and
        the stage gap within 25 ps
-     - open: tree and global-route setup are 17.4 ps apart (run
-       top-grt-14), but 16 links still run through the south row; M6 kept
-       free where they change layer changed nothing (run top-grt-11), and
-       the cause is the pin runs in a partition's west third, 6 links over
-       7 M7 tracks of the north row in one routing cell (86%,
-       ``make top-budget``)
+     - open: on the views of the routed partition global route has no
+       overflow (run top-grt-15), and with the constraints read again at
+       global route the two stages are 5.0 ps apart in run top-grt-17
+       (-96.9 and -91.9 ps), 48.0 ps in run top-grt-18 (-127.4 and
+       -79.4 ps, the encoder links into the north row) and 17.5 ps in run
+       top-grt-19 (-123.7 and -141.2 ps); the south row's links on M5 in
+       the upright channels were not counted on these views
    * - R29
      - The rx_clk trunk holds 9.9 ps of spread after the tree, but the
        stages' own subtrees, left to the tree builder inside fences in a
@@ -526,11 +526,11 @@ bench covers them at one.
        sinks within about 10 um and leaves on upright layers, and widen
        the repeater pitch once R27 frees tracks.
      - the rx_clk report at global route at SS, TT and FF
-     - open: spines built; with a half root on each side of a spine the
-       rx_clk slew is 57.6 ps at TT and the spread 55.3 ps at SS, but one
-       port register is 31.1 ps from the mean at SS (run top-grt-14; 18.6 ps
-       with one root, run top-grt-12); the trunk's pitch stays at 20 um,
-       since no channel tracks were freed
+     - fixed at global route, not signed off: on the views of the routed
+       partition the rx_clk slew is 30.2 ps at TT, and every port register
+       is within 8.7 ps (SS), 9.1 ps (FF) and 7.2 ps (TT) of the mean (run
+       top-grt-19; 16.6, 15.4 and 15.4 ps in run top-grt-18); the trunk's
+       pitch stays at 20 um
    * - R30
      - The top's own clk tree in the strip reads 166.1 ps at TT (run
        top-grt-7): the plan designs only the partition feeds and rx_clk,
@@ -542,11 +542,13 @@ bench covers them at one.
        wires of about 40 um at most, and a budget row for the strip's own
        wiring.
      - ``make top-clock-typical`` at 60 ps or less, and ``make top-budget``
-     - open: ``make top-budget`` counts the strip's own nets (893 at the
-       busiest cut, 68%); the clk leaves read 184.4 ps at TT (run
-       top-grt-14); a rebuild of the strip's gated trees, tried on a tree
-       database, put their registers 19 to 69 ps after the clk registers'
-       mean and was not taken into a run
+     - fixed at global route, not signed off: ``make top-budget`` counts
+       the strip's own nets (893 at the busiest cut, 68%), and the tree
+       stage builds the strip's trees again as halving trees with leaves
+       of at most 16 sinks within 30 um and clock wires cut every 50 um;
+       every clk pin reads 55.6 ps at most at TT (run top-grt-19, 168.8 ps
+       on the builder's leaves in run top-grt-15), though 7 read over
+       60 ps at SS (64.3 ps at worst)
    * - R31
      - Sign-off holds port registers within 5% of the period or 30 ps of
        the mean, while the flow compares the spread (maximum less minimum)
@@ -556,8 +558,8 @@ bench covers them at one.
      - Report the largest distance from the mean at all three corners
        against the tighter reading until sign-off shows otherwise.
      - the next top clock report, then sign-off's timing group
-     - fixed in the flow's clock report: 31.1 ps at SS, 21.9 ps at FF and
-       28.1 ps at TT at most from the mean (run top-grt-14); sign-off not
+     - fixed in the flow's clock report: 8.7 ps at SS, 9.1 ps at FF and
+       7.2 ps at TT at most from the mean (run top-grt-19); sign-off not
        run
    * - R32
      - The floorplan text put the read multiplexer's joins in the south

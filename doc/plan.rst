@@ -1154,6 +1154,50 @@ and the worst slew of each tree and at every partition clock pin, and
 ``make top-clock-typical`` reports the same at TT on the globally routed
 top.
 
+The strip is 552 um wide and 31 um high, and the tree builder's H-tree
+stops once a region holds 15 sinks or fewer. Its last nets in the strip
+therefore drove up to 14 leaf buffers over 50 to 190 um, and global route
+took them onto M4 and M5, where the ``clk`` leaves read 168.8 ps of slew
+at TT and the strip's registers came 76 ps later on average than the tree
+stage estimated (run top-grt-15). The tree stage builds the strip's
+``clk`` trees again, below the register tree's root buffer and below each
+of the strip's ten clock gates (the packet input and broadcast gates and
+the register bridge's eight read-data gates):
+
+* Every long clock wire is first cut into pieces of at most 50 um
+  (``repair_clock_nets``). This takes the partition branch's wires along
+  the strip from 135 um to 50 um at most. At 70 um the feed of column 0
+  still read 72.5 ps at TT (run top-grt-18). At 40 um the repeaters on
+  the wires from the ``clk`` pin, with an early version of these trees,
+  put the ``clk`` registers 217 ps later, past any tap that the divider
+  could take (tried on a tree database).
+* A tree's sinks are halved at the middle of the longer side of their
+  box while a node holds more than 16 sinks or they spread over more than
+  30 um, so the nodes of one level have boxes of about the same size, as
+  in an H-tree. A leaf buffer stands at the centre of each cluster of at
+  most 16 sinks within 30 um. Halved at the median, the nodes that took a
+  row's sparse end had arms of up to 65 um beside cousins of a few um,
+  and those arms grew at global route until a register was clocked
+  301 ps after the one feeding its scan input (run top-grt-17).
+* Each node's buffer stands at the middle of its two children. The arm
+  from the root to the first node starts with a buffer beside the root,
+  since a clock gate (``ICGx1``) cannot drive a long wire. Every arm of a
+  level gets as many repeaters as its longest arm needs for 50 um
+  pieces, so every register sees the same number of buffers.
+* A shallow leaf gets buffers above it until every leaf of the tree is as
+  deep as the deepest.
+* Each leaf is then brought to the latest leaf of its tree with delay
+  buffers in front of it, and each tree to the latest tree with delay
+  buffers in front of its root, at the slow corner.
+
+The root's delay buffers and each partition's delay buffers then balance
+the partitions against the new register mean, as before. The divider's
+tap is taken only from the tree's buffers within 40 um of the clock
+select, because the divider moves beside its tap, and a tap far along the
+strip lengthens the divided clock's path to the select. With these trees
+every ``clk`` pin reads 55.6 ps at most at TT at global route (run
+top-grt-19).
+
 Stage margins
 -------------
 
@@ -1218,6 +1262,13 @@ see the detour that global route gives the partitions' clock branch and
 links along the full mid channel. No margin can stand in for that, so the
 top keeps its 10 ps setup margin at the tree and global route until the
 detour is removed and a new sign-off run measures the stages again. Its global route is within 3.1 ps.
+
+The top's port delays count from the register at the mean clock arrival,
+as the partition's do. Its global route reads the constraints again on
+its own parasitics before it reports, as the partition's does, because
+the register that the tree stage picked was clocked 73 ps later at global
+route in run top-grt-15. It reports the slack on the tree stage's
+constraints first, so that both readings stand in its log.
 
 Layer RC table
 ~~~~~~~~~~~~~~

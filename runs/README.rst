@@ -481,3 +481,48 @@ the routed layout.
      - 0, and 0 after repair
      - not routed; the north edge's bins unchanged (72 to 85%), the hub's up to 86%
      - 20,300 die
+   * - top-grt-15
+     - top
+     - synthesis to global route on the views of the routed partition (carrier-route-5), scripts of top-grt-14
+     - -50.5 at global route (-108.3 after the tree); func one corner a session -166.2
+     - -393.0 at global route
+     - -65.5 (slow), -62.5 (fast) at global route; func one corner a session -65.5 (SS), -73.5 (FF)
+     - 0
+     - not routed
+     - 203,485 die, 48,857 cells after the tree
+   * - top-grt-16
+     - top
+     - clock tree and global route on the placement of top-grt-15, the strip's clk trees built again (median halving, leaves of 16) and clock wires cut every 70 um
+     - -79.3 at global route (-89.8 after the tree); func one corner a session -89.0
+     - -687.3 at global route
+     - -109.9 (slow), -125.1 (fast) at global route, on one leaf spread over 131 um
+     - 0
+     - not routed
+     - 203,485 die, 50,049 cells after the tree
+   * - top-grt-17
+     - top
+     - as top-grt-16 with leaves within 30 um and every leaf at one depth, the divider's tap within 40 um of the clock select, constraints read again at global route
+     - -91.9 at global route (-83.2 on the tree stage's constraints, -96.9 after the tree); func one corner a session -83.2
+     - -1,029.5 at global route
+     - -151.3 (slow), -147.4 (fast) at global route, registers below long arms of median cuts
+     - 0
+     - not routed
+     - 203,485 die, 50,958 cells after the tree
+   * - top-grt-18
+     - top
+     - as top-grt-17 with the strip trees' nodes halved at the middle of their box
+     - -79.4 at global route (-118.5 on the tree stage's constraints, -127.4 after the tree); func one corner a session -64.0
+     - -1,250.9 at global route
+     - -39.0 (slow), -56.4 (fast) at global route
+     - 0
+     - not routed
+     - 203,485 die, 50,696 cells after the tree
+   * - top-grt-19
+     - top
+     - as top-grt-18 with clock wires and the strip trees' arms cut every 50 um
+     - -141.2 at global route (rx_out_data[428]; -123.7 after the tree); func one corner a session -150.7
+     - -1,263.5 at global route
+     - -48.6 (slow), -57.3 (fast) at global route
+     - 0
+     - not routed
+     - 203,485 die, 50,563 cells after the tree

@@ -219,10 +219,252 @@ dict for {column row} $columns {
 }
 puts "post_cts: [dict size $columns] column feeds for the partitions' clock pins"
 
-# Buffer the branch's long wires
+# Buffer the clock nets' long wires every 50 um, before the strip's trees
+# are built again below. At the stock 145 um the branch's repeaters drove
+# the feeds of columns 0 and 3 over 135 um of M4, which read 124 and
+# 162 ps of slew at SS at global route (run top-grt-14), and at 70 um
+# still 72.5 ps at TT (run top-grt-18). At 40 um the repeaters on the wire
+# from the clk pin added 200 ps to every clk path, and the divider found
+# no tap late enough for the axil_clk registers.
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 50
 estimate_parasitics -placement
+
+# Rebuild the strip's clk trees, below the register tree's root buffer and
+# below each clock gate, as trees that halve their sinks along the longer
+# side of their box at every level, down to clusters of at most 16 sinks
+# within 30 um, with every sink at the same depth. The builder's H-tree
+# stopped at 15 sinks a region, so in the 31 um high strip one net drove
+# up to 14 leaf buffers over 50 to 190 um. Global route put those nets on
+# M4 and M5, the clk leaves read 168.8 ps of slew at TT, and the strip's
+# registers came 76 ps later on average than the tree stage estimated
+# (run top-grt-15).
+set clock_buffer_file [open $::env(PLATFORM_DIR)/lists/clock_buffers.txt r]
+set leaf_master [[ord::get_db] findMaster [lsearch -inline -glob [split [read $clock_buffer_file] \n] BUFx12*]]
+close $clock_buffer_file
+set ::strip_cluster 16
+set ::strip_spread [ord::microns_to_dbu 30.0]
+set strip_wire [ord::microns_to_dbu 50.0]
+
+# Return the centre of a list of points
+proc points_centre {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Split sinks into a tree, each node a list of its position, its sinks
+# and its children. A node is halved at the middle of its longer side while
+# it holds more than 16 sinks or they spread over more than 30 um, so the
+# nodes of one level have boxes of about the same size, as in an H-tree.
+# Halved at the median instead, the nodes that took the sparse east end of
+# the broadcast registers' row had arms of up to 65 um where their cousins
+# had a few um, and at global route one of those registers was clocked
+# 301 ps after the register that feeds its scan input (run top-grt-17).
+proc strip_node {sinks} {
+  set points [lmap iterm $sinks {[$iterm getInst] getLocation}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $::strip_cluster && max($width, $height) <= $::strip_spread} {
+    return [list [points_centre $points] $sinks {}]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap iterm $sinks point $points {list [lindex $point $axis] $iterm}]]
+  if {[lindex $sorted 0 0] == [lindex $sorted end 0]} {
+    set half [expr {([llength $sorted] + 1) / 2}]
+  } else {
+    set middle [expr {([lindex $sorted 0 0] + [lindex $sorted end 0]) / 2}]
+    for {set half 1} {[lindex $sorted $half 0] <= $middle} {incr half} {}
+  }
+  set sorted [lmap pair $sorted {lindex $pair 1}]
+  set children [list [strip_node [lrange $sorted 0 [expr {$half - 1}]]] [strip_node [lrange $sorted $half end]]]
+  return [list [points_centre [lmap child $children {lindex $child 0}]] $sinks $children]
+}
+
+# Return the depth of a tree's deepest leaf
+proc strip_depth {node} {
+  set deepest 0
+  foreach child [lindex $node 2] {
+    set deepest [expr {max($deepest, [strip_depth $child] + 1)}]
+  }
+  return $deepest
+}
+
+# Give every leaf the same depth, with buffers above a shallow leaf that
+# each drive the next one beside it
+proc strip_pad {node levels} {
+  lassign $node point sinks children
+  if {![llength $children]} {
+    for {} {$levels > 0} {incr levels -1} {
+      set node [list $point $sinks [list $node]]
+    }
+    return $node
+  }
+  return [list $point $sinks [lmap child $children {strip_pad $child [expr {$levels - 1}]}]]
+}
+
+# Return the longest arm from a node at LEVEL to its children
+proc strip_arm {node level position} {
+  lassign $node point sinks children
+  set length [expr {abs([lindex $point 0] - [lindex $position 0]) + abs([lindex $point 1] - [lindex $position 1])}]
+  if {$level == 0} {
+    return $length
+  }
+  set longest 0
+  foreach child $children {
+    set longest [expr {max($longest, [strip_arm $child [expr {$level - 1}] $point])}]
+  }
+  return $longest
+}
+
+# Place a node's buffer at the end of its arm, with the level's repeaters
+# along the arm, and its children below it. The root's arm starts with a
+# repeater beside the root, because a clock gate (ICGx1) read 95 ps of
+# slew at SS on a 40 um wire. Arms are cut every 50 um. With 70 um the
+# broadcast tree's arms near its root grew to 50 to 66 ps a stage at
+# global route, against 29 to 45 ps in the register tree, and a broadcast
+# register missed hold by 39.0 ps at SS (run top-grt-18).
+proc strip_build {master node level input position name} {
+  lassign $node point sinks children
+  set repeaters [lindex $::strip_repeaters $level]
+  set first [expr {$level == 0 ? 0 : 1}]
+  for {set k $first} {$k < $repeaters + $first} {incr k} {
+    set x [expr {[lindex $position 0] + $k * ([lindex $point 0] - [lindex $position 0]) / ($repeaters + $first)}]
+    set y [expr {[lindex $position 1] + $k * ([lindex $point 1] - [lindex $position 1]) / ($repeaters + $first)}]
+    set input [buffer_output [place_clock_buffer $master ${name}_r$k $input $x $y]]
+  }
+  set buffer [place_clock_buffer $master $name $input {*}$point]
+  if {![llength $children]} {
+    foreach iterm $sinks {
+      $iterm connect [buffer_output $buffer]
+    }
+    lappend ::strip_leaves $buffer $sinks
+    return
+  }
+  set index 0
+  foreach child $children {
+    strip_build $master $child [expr {$level + 1}] [buffer_output $buffer] $point ${name}_[incr index]
+  }
+}
+
+# Find the register tree's root and the strip's clock gates on clk
+set strip_roots {}
+set nets [list [[$block findBTerm clk] getNet]]
+for {set index 0} {$index < [llength $nets]} {incr index} {
+  foreach iterm [[lindex $nets $index] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      lappend strip_roots [$inst getName] [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]] && $inst ne $branch && [buffer_output $inst] ne "NULL"} {
+      lappend nets [buffer_output $inst]
+    }
+  }
+}
+set regs_net [$block findNet clk_regs]
+if {$regs_net eq "NULL"} {
+  error "post_cts: no clk_regs net from the tree builder"
+}
+set strip_roots [linsert $strip_roots 0 [[[$regs_net getFirstOutput] getInst] getName] $regs_net]
+
+# Take each tree's builder cells off and build it again
+set strip_trees {}
+set strip_tree_leaves {}
+set strip_index 0
+foreach {root_name root_net} $strip_roots {
+  set sinks {}
+  set cells {}
+  set nets [list $root_net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]] && $output ne "NULL"} {
+        error "post_cts: [$inst getName] inverts the clock below $root_name"
+      }
+      lappend cells $inst
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach inst $cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net [lrange $nets 1 end] {
+    odb::dbNet_destroy $net
+  }
+
+  set tree [strip_node $sinks]
+  set depth [strip_depth $tree]
+  set tree [strip_pad $tree $depth]
+  set root_position [[$block findInst $root_name] getLocation]
+  set ::strip_repeaters {}
+  set ::strip_leaves {}
+  for {set level 0} {$level <= $depth} {incr level} {
+    set arm [expr {$level == 0 ? [strip_arm $tree 0 $root_position] : [strip_arm $tree $level [lindex $tree 0]]}]
+    lappend ::strip_repeaters [expr {max(0, int(ceil($arm / double($strip_wire))) - ($level > 0))}]
+  }
+  strip_build $leaf_master $tree 0 $root_net $root_position strip_clk[incr strip_index]
+  dict set strip_trees $root_name $sinks
+  dict set strip_tree_leaves $root_name $::strip_leaves
+  puts [format "post_cts: clk tree below %s rebuilt, %d sinks, %d levels, repeaters per level {%s}, %d builder cells removed" \
+    $root_name [llength $sinks] $depth $::strip_repeaters [llength $cells]]
+}
+estimate_parasitics -placement
+
+# Bring each leaf to the latest leaf of its tree at the slow corner, then
+# each tree to the latest tree, with delay buffers in front of the leaf or
+# the root. Arms of one level differ in length, and a leaf that came early
+# would cost the strip's port paths their hold.
+set added 0
+dict for {root_name leaves} $strip_tree_leaves {
+  set means {}
+  foreach {leaf sinks} $leaves {
+    set arrivals [lmap iterm $sinks {clock_arrival $iterm}]
+    lappend means $leaf [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  foreach {leaf mean} $means {
+    set count [expr {int(round(($latest - $mean) / $delay_step))}]
+    if {$count > 0} {
+      insert_clock_buffers [$leaf findITerm A] $count $delay_master {*}[$leaf getLocation] clkleaf
+      incr added $count
+    }
+  }
+}
+estimate_parasitics -placement
+puts "post_cts: strip leaves, $added delay buffers"
+foreach round {1 2} {
+  set means {}
+  dict for {root_name sinks} $strip_trees {
+    set arrivals [lmap iterm $sinks {clock_arrival $iterm}]
+    dict set means $root_name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  dict for {root_name mean} $means {
+    set count [expr {$round == 1 ? int(floor(($latest - $mean) / $delay_step)) : int(round(($latest - $mean) / $delay_step))}]
+    if {$count > 0} {
+      set root [$block findInst $root_name]
+      set input [expr {[$root findITerm CLK] ne "NULL" ? [$root findITerm CLK] : [$root findITerm A]}]
+      insert_clock_buffers $input $count $delay_master {*}[$root getLocation] clkstrip
+      incr added $count
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "post_cts: strip trees round %d, %d delay buffers, latest %.1f ps" $round $added $latest]
+}
 
 # Delay the top's own tree when the partitions' flops come later than its
 # registers. A chained buffer adds less than the first, so the chain grows
@@ -412,9 +654,6 @@ puts [format "post_cts: rx_clk trunk of %d repeaters to stage 2 at %.1f um, arms
 # rows, 10 to 16 um wide and 1 to 3 um high on M2, which the pass-through
 # fills, and global route took them out of the fences (stage 1's
 # registers 757.1 to 974.0 ps, run top-grt-7).
-set clock_buffer_file [open $::env(PLATFORM_DIR)/lists/clock_buffers.txt r]
-set leaf_master [[ord::get_db] findMaster [lsearch -inline -glob [split [read $clock_buffer_file] \n] BUFx12*]]
-close $clock_buffer_file
 set spine_cluster 16
 foreach stage {1 2 3} {
   set gate [$block findInst u_passthru/u_stage$stage/u_gate/u_icg]
@@ -654,12 +893,15 @@ puts [format "post_cts: B1 on %s, %d of %d buffers below it removed, AXI4-Lite f
   [expr {[clock_arrival $select_b1] + [register_mean axil_clk] - [clock_arrival $select_a1] - [register_mean clk]}]]
 
 # Clock the divider early by the latency of the divided clock's own tree,
-# from the tap of the top's tree or its delay buffers that comes closest,
-# and move the divider beside that tap. The second round allows for the
-# longer wire from the divider to the clock select. With both corners loaded the
-# divided clock takes the slow corner's latency up to its source pin at the
-# fast corner too, so the flow over-repairs hold on its paths by the
-# difference, which sign-off does not see.
+# from the tap of the top's tree or its delay buffers within 40 um of the
+# clock select that comes closest, and move the divider beside that tap.
+# The second round allows for the longer wire from the divider to the
+# clock select. With a tap anywhere in the rebuilt strip trees the divider
+# could move far from the select, and the second round then missed by up
+# to 214 ps. With both corners loaded the divided clock takes the slow
+# corner's latency up to its source pin at the fast corner too, so the
+# flow over-repairs hold on its paths by the difference, which sign-off
+# does not see.
 set source [$block findInst u_clkdiv/u_div_buf]
 set divider_cells [list $source]
 set inst $source
@@ -668,6 +910,7 @@ while {[$inst findITerm CLK] eq "NULL"} {
   lappend divider_cells $inst
 }
 set divider [$inst findITerm CLK]
+lassign [$clock_select getLocation] select_x select_y
 foreach round {1 2} {
   set target [expr {[clock_arrival $divider] + [register_mean clk] - [register_mean axil_clk]}]
   set best ""
@@ -679,6 +922,8 @@ foreach round {1 2} {
       set output [$buffer findITerm Y]
       if {[$output getNet] eq "NULL"} continue
       lappend nets [$output getNet]
+      lassign [$buffer getLocation] x y
+      if {abs($x - $select_x) + abs($y - $select_y) > [ord::microns_to_dbu 40.0]} continue
       set arrival [clock_arrival $output]
       if {$best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
         set best [list [$output getNet] $buffer $arrival]
