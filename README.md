@@ -37,17 +37,26 @@ Its sign-off passes routing, LVS, DRC and clocks (41.5 ps of clock slew at
 TT, port skew 24.6 ps) and fails on setup (-8.5 ps at SS on port paths),
 hold (-7.6 ps at FF), data-net slew (68 pins at SS), and the grid and IR
 checks, because the tree buffers had no supply connection. The final
-stage now makes that connection. The timing ECO, which now reads the
+stage now makes that connection. The timing ECO, which reads the
 constraints again on the extracted tree, reaches +10.0 ps setup and
-+4.0 ps hold before its reroute, which has not yet converged (run
-carrier-eco-2), so the partition is not signed off. The top has been
-floorplanned, placed, clocked and globally routed on views written from
-the one-lane partition's global route (runs top-grt-6 to top-grt-14):
-receive port buffers at their pins, column clock feeds down the upright
-channels, an rx_clk trunk fed at the middle stage with a spine in each
-pass-through stage, 108 overflow (all M6), setup -136 ps and hold -57 ps
-at SS, and tree and global-route setup 17.4 ps apart, all estimates. Its
-grid joins every partition strap through via arrays (2.0% estimated drop), its chains cross
++4.0 ps hold before its reroute, but the reroute does not converge, in one
+round or in rounds (runs carrier-eco-2 and carrier-eco-3), because its
+new cells land where the placement fills 10 um bins to 70 to 85%: along
+the north edge's port flops and port buffers, and in the read side's clock
+gate hub. The flow now takes more of the ECO's work before routing: the
+tree stage swaps 219 port registers to SLVT, and global route repairs hold
+to 15 ps, since hold moved by up to 24 ps from its estimate to extraction,
+and repairs slew with a 20% margin after its second route (run
+carrier-grt-7: no overflow, setup -11.3 ps on `cfg_rdata`, hold +3.6 ps,
+estimates). Its detailed route is run carrier-route-6. Spreading the edge
+flops and padding the placement did not empty those bins (run
+carrier-grt-8). The top has been floorplanned, placed, clocked and
+globally routed on views written from the routed partition of run
+carrier-route-5 (runs top-grt-15 to top-grt-19): no overflow on any
+layer, the strip's clk trees rebuilt as halving trees (clk slew 55.6 ps
+at TT), rx_clk port registers within 8.7 ps of their mean, setup
+-141.2 ps and hold -48.6 ps at SS, all estimates. Its grid joins every
+partition strap through via arrays (2.0% estimated drop), its chains cross
 clock branches through lock-up latches, and the partition's views agree
 with flat timing.
 The open items are in `signoff/pending`.
@@ -63,10 +72,10 @@ parasitics. Each names the run in `runs/` that made it.
 | | | top in sign-off on the partition's views: setup WNS -318.0 ps at SS, -141.7 ps at TT, -51.4 ps at FF (functional mode); flat through the routed partition -566.7 ps at SS (make flat-timing) | top-route-2 |
 | hold | 8 ps uncertainty | partition in sign-off: -7.6 ps at FF, +10.3 ps at SS | carrier-route-5 |
 | | | top in sign-off: -418.6 ps at SS and -304.5 ps at FF in the functional mode, -882.2 ps at SS in shift and capture | top-route-2 |
-| sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 at one lane, 1 GBd per carrier | bench-2 |
-| bench runs on the RTL | all pass | 9 of 9 | bench-2 |
-| coverage | 90% of lines and branches | 99.84% and 99.34% with the top's configuration, 99.51% and 98.34% with the partition's | bench-2 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 with the top's configuration; 29 of 30, 18 of 20 with the partition's | bench-2 |
+| sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 at one lane, 1 GBd per carrier | bench-4 |
+| bench runs on the RTL | all pass | 9 of 9 | bench-4 |
+| coverage | 90% of lines and branches | 99.84% and 99.34% with the top's configuration, 99.51% and 98.34% with the partition's | bench-4, bench-2 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 with the top's configuration; 29 of 30, 18 of 20 with the partition's | bench-4, bench-2 |
 | cells per partition | about 24,000 placed; corrected to 28,900 from the measured units | one lane: 28,788 synthesized, 35,221 placed with taps, tree and hold buffers; two lanes: 30,814 placed, 37,012 in the finished layout | carrier-route-5, carrier-route-4 |
 | cells of the top's own logic | about 16,000 placed | 24,822 placed, 32,947 logic cells in the finished top | top-place-2, top-route-2 |
 | partition utilization | 52% | one lane: 51.8% at floorplan, 52% at placement, 55.1% in the finished layout | carrier-place-3, carrier-route-5 |
@@ -74,7 +83,7 @@ parasitics. Each names the run in `runs/` that made it.
 | channels | at most 12 um | 9.9 um between columns, 10.3 um mid channel, 5.2 and 4.9 um margins | make channels on the placed top of the frozen RTL |
 | SLVT share at each level | at most 25% | partition 19.6%, top 7.1% in the finished layouts (make slvt-share) | carrier-route-4, top-route-2 |
 | frame strobe to every mapper | within four core cycles | four register stages on every carrier (make strobe-latency) | synthesized netlists |
-| global route overflow | none before detailed routing | partition 0 at two lanes; one lane with the paired array 0, then 12 after repair, and 0 after repair since carrier-grt-3 (0 in carrier-route-5); top 1,714, 518 on the floorplan from the track budget, 218 on the one-lane views, 108 with the stage spines | carrier-route-4, carrier-grt-2, carrier-grt-4, top-route-2, top-grt-4, top-grt-7, top-grt-14 |
+| global route overflow | none before detailed routing | partition 0 at two lanes; one lane with the paired array 0, then 12 after repair, and 0 after repair since carrier-grt-3 (0 in carrier-route-5); top 1,714, 518 on the floorplan from the track budget, 218 on the one-lane views, 108 with the stage spines, 0 on the views of the routed partition | carrier-route-4, carrier-grt-2, carrier-grt-4, top-route-2, top-grt-4, top-grt-7, top-grt-14, top-grt-19 |
 | detailed route | no violation | partition at one lane: 4 router violations after 24 iterations, and sign-off's routing, LVS and DRC pass; two lanes: 60 router violations, 5 LVS shorts and 2 DRC markers | carrier-route-5, carrier-route-4 |
 | | | top 4,334 router violations, 283 LVS shorts and 1,323 DRC markers in sign-off, after three iterations | top-route-2 |
 | setup uncertainty, hold | 3% of each period, 8 ps | in the SDC of both levels | early sign-off |
