@@ -526,3 +526,12 @@ the routed layout.
      - 0
      - not routed
      - 203,485 die, 50,563 cells after the tree
+   * - carrier-route-6
+     - partition
+     - detailed route of carrier-grt-7 (5 violations after 24 iterations, all in the read side's clock gate hub), GDS and sign-off (SIGNOFF FAIL)
+     - -11.9 (SS) in sign-off, pkt_data[244]
+     - 99 endpoints and 2 outputs miss at SS
+     - +3.2 (FF) in sign-off, met in every mode
+     - 0
+     - one LVS short (VDD to a gated clock root of u_ilv_rd); grid and data-net slew met
+     - 20,300 die

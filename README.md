@@ -10,7 +10,7 @@ carrier, with one mapper lane (`LANES` = 1). It is built for ASAP7 at 1.0 GHz
 at the slow corner, as eight copies of one hardened carrier partition
 (`dlfb_carrier`, eight SRAMs each) under a top of shared logic (`dlfb_top`).
 
-![Carrier partition at one lane, routed and filled, run carrier-route-5](runs/images/carrier-route-5.png)
+![Carrier partition at one lane, routed and filled, run carrier-route-6](runs/images/carrier-route-6.png)
 
 ![Top, routed and filled, run top-route-2](runs/images/top-route-2.png)
 
@@ -48,7 +48,12 @@ tree stage swaps 219 port registers to SLVT, and global route repairs hold
 to 15 ps, since hold moved by up to 24 ps from its estimate to extraction,
 and repairs slew with a 20% margin after its second route (run
 carrier-grt-7: no overflow, setup -11.3 ps on `cfg_rdata`, hold +3.6 ps,
-estimates). Its detailed route is run carrier-route-6. Spreading the edge
+estimates). Its detailed route (run carrier-route-6) ends with 5
+violations in the hub, one of them a short to VDD that fails LVS, and its
+sign-off meets hold in every mode (+3.2 ps at FF), the grid and data-net
+slew, and misses setup by 11.9 ps at SS on `pkt_data` port inputs, whose
+registers are clocked 51.6 ps before the reference register and carry
+global route's hold buffers. Spreading the edge
 flops and padding the placement did not empty those bins (run
 carrier-grt-8). The top has been floorplanned, placed, clocked and
 globally routed on views written from the routed partition of run
@@ -68,9 +73,9 @@ parasitics. Each names the run in `runs/` that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition in sign-off: setup WNS -8.5 ps at SS, +37.9 ps at TT, +61.7 ps at FF (functional mode) | carrier-route-5 |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition in sign-off: setup WNS -11.9 ps at SS, +35.3 ps at TT, +62.0 ps at FF (functional mode) | carrier-route-6 |
 | | | top in sign-off on the partition's views: setup WNS -318.0 ps at SS, -141.7 ps at TT, -51.4 ps at FF (functional mode); flat through the routed partition -566.7 ps at SS (make flat-timing) | top-route-2 |
-| hold | 8 ps uncertainty | partition in sign-off: -7.6 ps at FF, +10.3 ps at SS | carrier-route-5 |
+| hold | 8 ps uncertainty | partition in sign-off: +3.2 ps at FF, +10.3 ps at SS, +12.2 ps at TT, met in every mode | carrier-route-6 |
 | | | top in sign-off: -418.6 ps at SS and -304.5 ps at FF in the functional mode, -882.2 ps at SS in shift and capture | top-route-2 |
 | sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 at one lane, 1 GBd per carrier | bench-4 |
 | bench runs on the RTL | all pass | 9 of 9 | bench-4 |
@@ -84,7 +89,7 @@ parasitics. Each names the run in `runs/` that made it.
 | SLVT share at each level | at most 25% | partition 19.6%, top 7.1% in the finished layouts (make slvt-share) | carrier-route-4, top-route-2 |
 | frame strobe to every mapper | within four core cycles | four register stages on every carrier (make strobe-latency) | synthesized netlists |
 | global route overflow | none before detailed routing | partition 0 at two lanes; one lane with the paired array 0, then 12 after repair, and 0 after repair since carrier-grt-3 (0 in carrier-route-5); top 1,714, 518 on the floorplan from the track budget, 218 on the one-lane views, 108 with the stage spines, 0 on the views of the routed partition | carrier-route-4, carrier-grt-2, carrier-grt-4, top-route-2, top-grt-4, top-grt-7, top-grt-14, top-grt-19 |
-| detailed route | no violation | partition at one lane: 4 router violations after 24 iterations, and sign-off's routing, LVS and DRC pass; two lanes: 60 router violations, 5 LVS shorts and 2 DRC markers | carrier-route-5, carrier-route-4 |
+| detailed route | no violation | partition at one lane: 5 router violations after 24 iterations, all in the read side's clock gate hub, one an LVS short to VDD (4 before, with sign-off's routing, LVS and DRC passing); two lanes: 60 router violations, 5 LVS shorts and 2 DRC markers | carrier-route-6, carrier-route-5, carrier-route-4 |
 | | | top 4,334 router violations, 283 LVS shorts and 1,323 DRC markers in sign-off, after three iterations | top-route-2 |
 | setup uncertainty, hold | 3% of each period, 8 ps | in the SDC of both levels | early sign-off |
 | port budgets | as the specification lists | in the SDC, `signoff --early` passes on the placed partition | make early-carrier |
