@@ -3,9 +3,7 @@ carrier-route-6: detailed route of carrier-grt-7, finished and judged by sign-of
 
 Detailed route, fill and finishing of the partition on the global route of
 run carrier-grt-7 (commit 6297f17), as ``make carrier-route`` at eight
-threads, then ``make signoff-carrier THREADS=12``. The sign-off run had
-not finished every check when this record was written; the figures below
-are from the checks that had ended and from its timing reports.
+threads, then ``make signoff-carrier THREADS=12``.
 
 .. image:: images/carrier-route-6.png
 
@@ -30,13 +28,21 @@ Sign-off
 
 ::
 
-    PASS  placement, size, structure, macros, design, parasitics, crossings, corners, equiv
+    SIGNOFF FAIL dlfb_carrier (not signed off): 22 passed; failed: grid, routing, ir, lvs, electrical; open: slack, record
     FAIL  grid         nothing fails under the pending row dlfb_carrier:grid: remove the row
     FAIL  electrical   nothing fails under the pending row dlfb_carrier:electrical: remove the row
-    FAIL  lvs          1 shorts: VDD to clknet_0_u_ilv_rd/g_queue[4].staged_clk
     fail setup/func/SS: -0.01194 ns, pkt_data[244] to pkt_data_q[244]$_DFF_P_/D; 99 of 14374 endpoints miss, by 0.4411 ns in all
     fail output_setup/func/SS: -0.009304 ns, cfg_rdata[26]$_DFF_P_/QN to cfg_rdata[26]; 2 of 141 endpoints miss
+    FAIL  routing      fail shorts: 1 shorts: VDD to clknet_0_u_ilv_rd/g_queue[4].staged_clk on M4 at 93.372 15.381 um
+    FAIL  lvs          1 shorts: VDD to clknet_0_u_ilv_rd/g_queue[4].staged_clk
+    FAIL  ir           nothing fails under the pending row dlfb_carrier:ir: remove the row
+    drop/VDD pass 0.26314 % (at most 0.5), 1.84 mV at clkslew_86 (44.01, 74.25)
+    drop/VSS pass 0.18114 % (at most 0.5), 1.27 mV at clkslew_1 (124.848, 158.76)
+    PASS  drc, clocks, power, bench, gatesim, mutants, coverage, equiv, crossings, sdc, constrained, exceptions
+    figures: synth_cells=28788 die_area_um2=20300 cell_area_um2=5247 power_mw=55.988 setup_slack_ns=-0.01194 hold_slack_ns=0.00319
 
+The grid, IR and electrical failures are the pending rows of carrier-route-5
+that this layout no longer needs, and those rows are now removed.
 The grid and the data-net slew now pass: the final stage connects the tree
 buffers' supplies, and global route's buffering with a slew margin left no
 pin over the limit. Hold is met in every mode and corner (timing reports
@@ -69,6 +75,12 @@ of the sign-off run):
    * - tree buffers without supply
      - 366
      - 0
+   * - static IR drop, VDD / VSS
+     - not run
+     - 0.263% / 0.181%
+   * - power at TT (mW)
+     - 55.9
+     - 56.0
 
 The worst setup path is a ``pkt_data`` input into its port register. The
 register is clocked 51.6 ps before the reference register near the mean
@@ -77,12 +89,10 @@ and the path carries a hold buffer (``hold9627``, 34.6 ps) that global
 route's 15 ps hold margin put in. The port register kept its standard
 threshold, since the path was not within the tree stage's margin there.
 
-Not checked here
-----------------
+Not updated
+-----------
 
-IR drop, DRC, routing, power, and the function checks of this sign-off run
-had not ended when the record was written, and ``runs/signoff.csv`` was not
-updated.
+``runs/signoff.csv`` was not updated, since the layout is not signed off.
 
 Next
 ----

@@ -93,12 +93,12 @@ parasitics. Each names the run in `runs/` that made it.
 | | | top 4,334 router violations, 283 LVS shorts and 1,323 DRC markers in sign-off, after three iterations | top-route-2 |
 | setup uncertainty, hold | 3% of each period, 8 ps | in the SDC of both levels | early sign-off |
 | port budgets | as the specification lists | in the SDC, `signoff --early` passes on the placed partition | make early-carrier |
-| static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | in sign-off: partition 0.500% (VDD), 0.442% (VSS) at two lanes, not run at one lane (open supply pins, fixed since); top 6.757% (VDD), 6.562% (VSS). Estimates of the new grids, not signed off: partition 0.22% to 0.37%, top 2.01% (VDD), 2.34% (VSS) | carrier-route-4, top-route-2, carrier-grt-1, top-grt-4 |
+| static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | in sign-off: partition 0.263% (VDD), 0.181% (VSS) at one lane (0.500% and 0.442% at two lanes); top 6.757% (VDD), 6.562% (VSS). Estimates of the new grids, not signed off: partition 0.22% to 0.37%, top 2.01% (VDD), 2.34% (VSS) | carrier-route-6, carrier-route-4, top-route-2, carrier-grt-1, top-grt-4 |
 | capacitance against OpenRCX | within 5% overall, R and C within 10% per layer | partition, on the run that the table is fitted on: per layer 0.0%, placement 0.0%, global route +13.6% (make rc-correlation) | carrier-route-4, rc-correlation-1 |
 | | | top with the same table: placement -11.8%, global route -4.0%, M5 capacitance -28.3% (make rc-correlation-top) | top-route-2, rc-correlation-1 |
 | post-CTS and post-global-route slack | within 25 ps of sign-off's | partition at one lane 2.0 ps optimistic after the tree, 3.3 ps after global route; top +292.9 ps after the tree, +3.1 ps after global route (make slack-correlation); on the one-lane views the top's two stages are 17.4 ps apart | carrier-route-5, top-route-2, top-grt-14 |
 | scan shift through every chain | both levels | partition's eight chains at placement and routed; the top's ten chains through the eight partitions' routed netlist in the finished top (make scan-sim-top) | carrier-route-4, top-route-2 |
-| power | none in the specification | partition 55.9 mW at one lane (57.8 mW at two), top 473.0 mW with its eight partitions, on the bench's workload at TT | carrier-route-5, carrier-route-4, top-route-2 |
+| power | none in the specification | partition 56.0 mW at one lane (57.8 mW at two), top 473.0 mW with its eight partitions, on the bench's workload at TT | carrier-route-6, carrier-route-4, top-route-2 |
 
 ## Using the repository
 
