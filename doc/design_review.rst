@@ -454,7 +454,10 @@ bench covers them at one.
      - open: at density 0.50 the busiest south-band bin is 75% at
        global route (run carrier-grt-5), and the detailed route ends with
        4 violations, all in one clock-gate hub of the read side, though
-       sign-off's routing, LVS and DRC pass (run carrier-route-5)
+       sign-off's routing, LVS and DRC pass (run carrier-route-5); with
+       the hold buffers of a 15 ps margin the route ends with 5 there, one
+       of them a short to VDD that fails routing and LVS in sign-off (run
+       carrier-route-6), and the hub's bins reach 79% at global route
    * - R25
      - The tree balances every gated branch to the 90th percentile of the
        leaves (556.6 ps, 11 ps under the latest), with delay buffers on each
