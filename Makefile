@@ -51,13 +51,13 @@ check-floorplan-fault: carrier-place
 # Every level to GDS, the sign-off command on each, and the project's own
 # checks on the results. Run it with make -k to see every failure.
 .PHONY: signoff signoff-carrier signoff-top
-signoff: SLVT_CARRIER_STAGE = final
+signoff: SLVT_CARRIER_STAGE = eco
 signoff: SLVT_TOP_STAGE = final
 signoff: SCAN_TOP_STAGE = final
 signoff: signoff-carrier signoff-top slvt-share channels strobe-latency flat-timing \
   rc-correlation rc-correlation-top slack-correlation scan-sim scan-sim-top four-state
 
-signoff-carrier: carrier-final
+signoff-carrier: carrier-eco
 	$(SIGNOFF) run signoff/dlfb_carrier.toml -j $(THREADS) --out build/signoff/dlfb_carrier
 
 signoff-top: top-final signoff-carrier

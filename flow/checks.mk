@@ -22,11 +22,11 @@ scan-sim-fault: scan-sim
 # Stage of the top and netlist of the partition for the top's scan shift
 SCAN_TOP_STAGE ?= final
 SCAN_TOP_DB ?= build/top/results/asap7/dlfb_top/base/$(flow_result_$(SCAN_TOP_STAGE))
-SCAN_CARRIER_NETLIST ?= build/carrier/results/asap7/dlfb_carrier/base/6_final.v
+SCAN_CARRIER_NETLIST ?= $(CARRIER_LAYOUT)/6_final.v
 scan_sim_top = SCAN_LEVEL=top SCAN_DB=$(SCAN_TOP_DB) SCAN_CARRIER_NETLIST=$(SCAN_CARRIER_NETLIST)
 
 # Scan shift through every chain of the top and its partitions
-scan-sim-top: top-$(SCAN_TOP_STAGE) carrier-final
+scan-sim-top: top-$(SCAN_TOP_STAGE) carrier-eco
 	$(scan_sim_top) scripts/scan_shift_sim
 
 # The top's scan check must name chain 3 once carrier 3 is taken out of it

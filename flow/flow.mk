@@ -16,6 +16,10 @@ flow_stages_top := synth
 CARRIER_PLACED_ODB := build/carrier/results/asap7/dlfb_carrier/base/3_place.odb
 TOP_SYNTH_NETLIST := build/top/results/asap7/dlfb_top/base/1_2_yosys.v
 
+# The partition's layout that sign-off, its abstract and the top take: the
+# timing ECO's result, in a flow variant of its own
+CARRIER_LAYOUT := build/carrier/results/asap7/dlfb_carrier/eco
+
 .PHONY: platform flow-force
 flow-force:
 

@@ -22,7 +22,8 @@ HANDOFF_OPENROAD := openroad -exit -no_init -threads 2
 handoff_build := $(or $(HANDOFF_FROM),build)
 handoff_results = $(handoff_build)/$(1)/results/asap7/dlfb_$(1)/base
 handoff_abstract := $(handoff_build)/carrier/abstract
-handoff_stages := $(if $(HANDOFF_FROM),,carrier-final top-final carrier-abstract)
+handoff_carrier := $(handoff_build)/carrier/results/asap7/dlfb_carrier/eco
+handoff_stages := $(if $(HANDOFF_FROM),,carrier-eco top-final carrier-abstract)
 
 # A variable of the technology set-up, as the flow sees it
 handoff_platform = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory \
@@ -44,9 +45,9 @@ handoff_commit = $(handoff_build)/$(1)/stamps/$(2).commit
 
 # Files of each level: name in the folder, source, stage, commit file
 handoff_carrier_files = \
-  dlfb_carrier.gds $(call handoff_results,carrier)/6_final.gds carrier-final $(call handoff_commit,carrier,final) \
-  dlfb_carrier.v $(call handoff_results,carrier)/6_final.v carrier-final $(call handoff_commit,carrier,final) \
-  dlfb_carrier.spef $(call handoff_results,carrier)/6_final.spef carrier-final $(call handoff_commit,carrier,final) \
+  dlfb_carrier.gds $(handoff_carrier)/6_final.gds carrier-eco $(call handoff_commit,carrier,eco) \
+  dlfb_carrier.v $(handoff_carrier)/6_final.v carrier-eco $(call handoff_commit,carrier,eco) \
+  dlfb_carrier.spef $(handoff_carrier)/6_final.spef carrier-eco $(call handoff_commit,carrier,eco) \
   dlfb_carrier.lef $(handoff_abstract)/dlfb_carrier.lef carrier-abstract $(call handoff_commit,carrier,abstract) \
   $(foreach corner,$(HANDOFF_CORNERS),dlfb_carrier_$(corner).lib $(handoff_abstract)/dlfb_carrier_$(corner).lib \
     carrier-abstract $(call handoff_commit,carrier,abstract))

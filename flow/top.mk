@@ -7,19 +7,16 @@ CARRIER_ABSTRACT := $(FLOW_BUILD)/carrier/abstract
 CARRIER_ABSTRACT_CORNERS := slow typical fast
 TOP_PLACED_ODB := build/top/results/asap7/dlfb_top/base/3_place.odb
 
-# Carrier partition abstract, from the routed and filled partition
-carrier_abstract_stage := final
-carrier_abstract_source := $(basename $(flow_result_$(carrier_abstract_stage)))
+# Carrier partition abstract, from the partition's signed-off layout
+carrier_abstract_source := 6_final
 carrier_abstract_views := $(CARRIER_ABSTRACT)/dlfb_carrier.lef \
   $(foreach corner,$(CARRIER_ABSTRACT_CORNERS),$(CARRIER_ABSTRACT)/dlfb_carrier_$(corner).lib)
 
 .PHONY: carrier-abstract
 carrier-abstract: $(FLOW_BUILD)/carrier/stamps/abstract.done
 
-$(FLOW_BUILD)/carrier/stamps/abstract.sum: flow-force \
-    $(FLOW_BUILD)/carrier/stamps/$(carrier_abstract_stage).done
-	$(call flow_sum,flow/top/carrier_abstract.tcl $(carrier_inputs) \
-	  $(call flow_results,carrier)/$(flow_result_$(carrier_abstract_stage)))
+$(FLOW_BUILD)/carrier/stamps/abstract.sum: flow-force $(FLOW_BUILD)/carrier/stamps/eco.done
+	$(call flow_sum,flow/top/carrier_abstract.tcl $(carrier_inputs) $(CARRIER_LAYOUT)/6_final.odb)
 
 # Write each corner's view in a session of its own
 $(FLOW_BUILD)/carrier/stamps/abstract.done: $(FLOW_BUILD)/carrier/stamps/abstract.sum
@@ -27,7 +24,7 @@ $(FLOW_BUILD)/carrier/stamps/abstract.done: $(FLOW_BUILD)/carrier/stamps/abstrac
 	@date +%s > $(@D)/abstract.start
 	rm -f $(carrier_abstract_views)
 	set -e; for corner in $(CARRIER_ABSTRACT_CORNERS); do \
-	  $(call flow_orfs,carrier) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/carrier_abstract.tcl \
+	  $(call flow_orfs,carrier) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/carrier_abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_SOURCE=$(carrier_abstract_source) \
 	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CARRIER_ABSTRACT); \
 	done
@@ -120,8 +117,7 @@ top_grt_inputs = flow/top/global_route.tcl flow/top/pre_grt.tcl flow/top/post_gr
   flow/top/fence_legalize.tcl flow/top/fence_members.tcl flow/top/report_slack.tcl \
   flow/top/clock_report.tcl
 top_route_inputs =
-top_final_inputs = flow/top/pre_final.tcl \
-  $(wildcard $(call flow_results,carrier)/6_final.gds)
+top_final_inputs = flow/top/pre_final.tcl $(wildcard $(CARRIER_LAYOUT)/6_final.gds)
 
 # Clock tree, global route, detailed route and finishing of the top with
 # the stage rule of flow/flow.mk

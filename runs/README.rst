@@ -535,3 +535,21 @@ the routed layout.
      - 0
      - one LVS short (VDD to a gated clock root of u_ilv_rd); grid and data-net slew met
      - 20,300 die
+   * - carrier-eco-4
+     - partition
+     - timing ECO on carrier-route-6 by threshold swaps (212 port registers, 174 other cells, 2 sized up); reroute stopped after two iterations
+     - +4.6 before the reroute (flow's reading)
+     - 0 before the reroute
+     - +3.2 (fast) before the reroute, no hold buffer
+     - (not rerun)
+     - 4,062 and 1,194 router violations after iterations 0 and 1, from 7 cleared nets
+     - 2 cells changed in footprint
+   * - carrier-eco-5
+     - partition
+     - as carrier-eco-4 without the incremental global route; rerouted for 11 iterations, stopped on its port-wire report before writing the layout
+     - +4.6 before the reroute (flow's reading)
+     - 0 before the reroute
+     - +3.2 (fast) before the reroute
+     - (not rerun)
+     - 7 router markers, all in the read side's clock gate hub, 5 of them against supply via stacks
+     - 2 cells changed in footprint

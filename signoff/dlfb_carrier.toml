@@ -5,7 +5,7 @@ patience = 4
 
 # flow variant of the layout: base, or eco for the timing ECO's result
 [vars]
-variant = "base"
+variant = "eco"
 
 # the ECO changes only the layout, so both variants share the netlist
 [files]

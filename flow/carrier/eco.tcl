@@ -23,46 +23,37 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Note every cell's place and footprint, and every port net's routed
-# length. A swap to another threshold voltage keeps the cell's layout,
+# Note every cell's place and footprint, and the size of every port net's
+# wire. A swap to another threshold voltage keeps the cell's layout,
 # since the kit's three flavors differ only in their implant layer, so a
 # cell is recorded by its master's name without the flavor and keeps its
 # wires through such a swap.
 proc footprint {inst} {
   list {*}[$inst getLocation] [regsub {_(R|L|SL)$} [[$inst getMaster] getName] ""]
 }
-proc routed_length {net} {
+proc wire_entries {net} {
   set wire [$net getWire]
-  expr {$wire eq "NULL" ? 0 : [$wire getLength]}
+  expr {$wire eq "NULL" ? 0 : [$wire length]}
 }
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [footprint $inst]
 }
-set port_lengths {}
+set port_wires {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-    dict set port_lengths [$net getName] [routed_length $net]
+    dict set port_wires [$net getName] [wire_entries $net]
   }
 }
 
-# Open the routed layout for repair. New and changed nets get placement
-# estimates, and every other net keeps its extracted parasitics. No
-# placed cell is moved, so that no wire that meets timing is rerouted.
+# Open the routed layout for repair. Every net keeps its extracted
+# parasitics while the repair only swaps thresholds. No placed cell is
+# moved, so that no wire that meets timing is rerouted.
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-est::set_parasitics_src placement
-
-# Buffer the nets over the slew limit
-# The SDC sets no max transition, so the limit is Liberty's 320 ps, which
-# the sign-off checks too. The 10% margin covers the gap between the
-# estimate of a new net and its extraction. The scan control trees are
-# don't-touch and keep the buffers that placement planned for them.
-repair_design -slew_margin 10 -verbose
 
 # Swap the registers at the ends of port paths within the margin to the
 # fastest threshold. In run carrier-route-5 repair's swaps left the
@@ -87,21 +78,54 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
 puts "eco: $swapped port registers swapped to the fastest threshold"
 report_worst_slack -max
 
-# Repair setup with threshold swaps first, which keep every wire, and only
-# then with the moves that resize or add cells
+# Repair setup with threshold swaps first, which keep every wire
+# Pin swaps are left out, because they would move a net to another pin
+# of an unchanged footprint, whose wires the reroute below keeps.
+repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 \
+  -sequence vt_swap -skip_pin_swap -verbose
+report_worst_slack -max
+
+# Resize and buffer only where swaps fall short, with placement estimates
+# for the new and changed nets
 # Buffer removal is left out: on the routed partition (run carrier-route-4)
 # its slew estimate crashed the repair (signal 11 in stitchTrees).
-repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 \
-  -sequence vt_swap -verbose
-repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 \
-  -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+if {[sta::worst_slack_cmd max] < 0.0} {
+  est::set_parasitics_src placement
+  repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+}
+
+# Buffer the nets over the slew limit, if any
+# The SDC sets no max transition, so the limit is Liberty's 320 ps, which
+# the sign-off checks too. The 10% margin covers the gap between the
+# estimate of a new net and its extraction. The scan control trees are
+# don't-touch and keep the buffers that placement planned for them.
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "eco: $slew_violations slew and $cap_violations capacitance violations"
+if {$slew_violations + $cap_violations > 0} {
+  est::set_parasitics_src placement
+  repair_design -slew_margin 10 -verbose
+}
 
 # Repair hold
 # Before the ECO the flow's hold reading equalled the sign-off's within
-# 0.01 ps (run carrier-route-4), so the margin covers only the extraction
-# of the new nets.
+# 0.01 ps (run carrier-route-4). The margin covers the extraction of new
+# nets, so a repair that added no cell fixes violations only.
+proc added_cells {before} {
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      incr added
+    }
+  }
+  return $added
+}
+set added [added_cells $before]
+set hold_margin [expr {$added > 0 ? $::env(CARRIER_ECO_HOLD_MARGIN) : 0}]
+puts "eco: $added cells added, hold margin $hold_margin ps"
 repair_timing -hold -setup_margin $::env(CARRIER_SETUP_MARGIN) \
-  -hold_margin $::env(CARRIER_ECO_HOLD_MARGIN) -verbose
+  -hold_margin $hold_margin -verbose
 
 # Report the repaired layout before routing
 report_worst_slack -max
@@ -146,13 +170,24 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
 
-# Save the repaired layout for the reroute, with the port nets' lengths
-set lengths [open $::env(RESULTS_DIR)/6_eco_port_lengths.txt w]
-dict for {name length} $port_lengths {
-  puts $lengths "$name $length"
+# Give new nets their guides
+# With no new cell the incremental global route is left out, so that the
+# nets of the swapped cells keep the guides that their wires follow, and
+# the nets cleared above route in the guides of the partition's global
+# route.
+set added [added_cells $before]
+if {$added > 0} {
+  global_route -end_incremental
 }
-close $lengths
+
+# Save the repaired layout for the reroute, with the port nets' wires
+# The kit's Tcl interface returns a wire's length as a pointer, so a wire
+# is noted by its count of path entries.
+set wires [open $::env(RESULTS_DIR)/6_eco_port_wires.txt w]
+dict for {name entries} $port_wires {
+  puts $wires [list $name $entries]
+}
+close $wires
 orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_eco_placed.sdc

@@ -3,45 +3,113 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_placed.odb 6_eco_placed.sdc
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 
-# Read the signal nets named in a router marker report
-proc marker_nets {file} {
+# Read the markers of a router report, each as its type, nets and box
+proc read_markers {file} {
   set block [ord::get_db_block]
-  set nets {}
-  set markers 0
+  set units [$block getDbUnitsPerMicron]
+  set markers {}
   set report [open $file]
   foreach line [split [read $report] \n] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    incr markers
-    foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
-      if {[regexp {^(inst|obs|blk):} $source]} continue
-      if {![regexp {^net:(.+)$} $source -> name]} {
-        error "eco_wiring: cannot read the marker source $source in: $line"
+    if {[regexp {^violation type: (.+)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        if {[regexp {^(inst|obs|blk):} $source]} continue
+        if {![regexp {^net:(.+)$} $source -> name]} {
+          error "eco_wiring: cannot read the marker source $source in: $line"
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "eco_wiring: no net $name from the marker: $line"
+        }
+        lappend nets $net
       }
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
+    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} \
+        $line -> x0 y0 x1 y1 layer]} {
+      set box {}
+      foreach value [list $x0 $y0 $x1 $y1] {
+        lappend box [expr {round($value * $units)}]
       }
-      if {$net eq "NULL"} {
-        error "eco_wiring: no net $name from the marker: $line"
-      }
+      lappend markers [dict create type $type nets $nets box $box layer $layer]
+    }
+  }
+  close $report
+  puts "eco_wiring: [llength $markers] markers in [file tail $file]"
+  return $markers
+}
+
+# Clear the wires of the signal and clock nets in the markers
+proc clear_marker_nets {markers} {
+  set nets {}
+  foreach marker $markers {
+    foreach net [dict get $marker nets] {
       if {[$net getSigType] in {SIGNAL CLOCK}} {
         dict set nets [$net getName] $net
       }
     }
   }
-  close $report
-  puts "eco_wiring: $markers markers in [file tail $file], [dict size $nets] nets in them"
-  return [list $markers $nets]
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco_wiring: [dict size $nets] nets cleared"
 }
 
-# Clear the nets that the partition's route left in a violation
-dict for {name net} [lindex [marker_nets $::env(RESULTS_DIR)/5_route_drc.rpt] 1] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Take out the supply via stacks that a marker's signal wire meets
+# In the read side's clock gate hub the gated clocks' root nets cross the
+# strap pairs on M3 and M4 between the via stacks that join every strap to
+# every rail, and a route there met a stack in every run (a short to VDD at
+# 93.4, 15.4 um in carrier-route-6 and carrier-eco-5). The rail keeps its
+# stacks on the straps 2.7 um away, so only the one crossing loses its
+# stack. Straps, rails and their long via rows stay.
+proc trim_supply_stacks {markers} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {round(0.02 * $units)}]
+  set small [expr {round(0.3 * $units)}]
+  set trimmed 0
+  foreach marker $markers {
+    set supplies {}
+    set signals 0
+    foreach net [dict get $marker nets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        lappend supplies $net
+      } else {
+        incr signals
+      }
+    }
+    if {[llength $supplies] != 1 || $signals == 0} continue
+    lassign [dict get $marker box] x0 y0 x1 y1
+    set stack {}
+    foreach swire [[lindex $supplies 0] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMax] - [$box xMin] > $small || [$box yMax] - [$box yMin] > $small} continue
+        if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach} continue
+        if {[$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} continue
+        lappend stack $box
+      }
+    }
+    if {[llength $stack] == 0} continue
+    foreach box $stack {
+      odb::dbSBox_destroy $box
+    }
+    incr trimmed
+    puts [format "eco_wiring: %s via stack of %d shapes taken out at %.3f %.3f um (%s on %s)" \
+      [[lindex $supplies 0] getName] [llength $stack] [expr {$x0 / double($units)}] \
+      [expr {$y0 / double($units)}] [dict get $marker type] [dict get $marker layer]]
   }
+  return $trimmed
 }
+
+# Clear the nets that the partition's route left in a violation, and the
+# supply stacks that they met
+set route_markers [read_markers $::env(RESULTS_DIR)/5_route_drc.rpt]
+clear_marker_nets $route_markers
+trim_supply_stacks $route_markers
 
 # Route the open nets for eleven iterations, so that the route always ends
 # with a layout. Routing in rounds, with every net of a marker cleared after
@@ -75,26 +143,11 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "eco_wiring: route stopped at [$inst getName] without pin access, its $cleared nets cleared"
 }
-lassign [marker_nets $report] markers nets
-puts "eco_wiring: $markers router markers left"
 
-# Report the port nets that the router lengthened by more than 5 um
-set lengths [open $::env(RESULTS_DIR)/6_eco_port_lengths.txt]
-set longer 0
-foreach line [split [string trim [read $lengths]] \n] {
-  lassign $line name length
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  set routed [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
-  set grown [expr {($routed - $length) / double($units)}]
-  if {$grown > 5.0} {
-    puts [format "eco_wiring: port net %s routed %.1f um longer" $name $grown]
-    incr longer
-  }
-}
-close $lengths
-puts "eco_wiring: $longer port nets routed longer"
+# Take out the stacks that the route's last markers meet
+set markers [read_markers $report]
+set trimmed [trim_supply_stacks $markers]
+puts "eco_wiring: [llength $markers] router markers left, $trimmed of them at a supply stack now taken out"
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
@@ -103,3 +156,20 @@ check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Report the port nets whose wires the router changed
+set wires [open $::env(RESULTS_DIR)/6_eco_port_wires.txt]
+set changed {}
+foreach line [split [string trim [read $wires]] \n] {
+  lassign $line name entries
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_wiring: no port net $name"
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$wire length] != $entries} {
+    lappend changed $name
+  }
+}
+close $wires
+puts "eco_wiring: [llength $changed] port nets routed again: [lrange $changed 0 19]"

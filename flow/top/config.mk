@@ -135,6 +135,6 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/post_grt.tcl
 # Finishing. The partition's layout is merged once the partition is routed,
 # and its cell stays empty until then.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top/pre_final.tcl
-CARRIER_GDS = $(wildcard $(PROJECT_ROOT)/build/carrier/results/asap7/dlfb_carrier/base/6_final.gds)
+CARRIER_GDS = $(wildcard $(PROJECT_ROOT)/build/carrier/results/asap7/dlfb_carrier/eco/6_final.gds)
 export ADDITIONAL_GDS = $(CARRIER_GDS)
 export GDS_ALLOW_EMPTY = $(if $(CARRIER_GDS),fakeram.*,dlfb_carrier|fakeram.*)

@@ -129,9 +129,9 @@ Other targets:
 |---|---|
 | `make platform` | builds the technology set-up in `build/platform` from the installed kit |
 | `make carrier-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final` | one stage of the partition, `-final` with fill, reports and GDS |
-| `make carrier-eco` | timing ECO on the finished partition from its own extraction, in the flow variant `eco`; `signoff run signoff/dlfb_carrier.toml -D variant=eco` judges its result |
+| `make carrier-eco` | timing ECO on the finished partition from its own extraction, in the flow variant `eco`: threshold swaps first, resizing only where they fall short, and a reroute of the changed nets; its layout is the one that sign-off, the abstract, the top and the hand-off take |
 | `make carrier-report` | cells per module, threshold mix, placed timing and a picture |
-| `make carrier-abstract` | the partition's LEF and its slow, typical and fast Liberty, from its final database |
+| `make carrier-abstract` | the partition's LEF and its slow, typical and fast Liberty, from the ECO's layout |
 | `make top-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final`, `top-report` | the same for the top |
 | `make function` | `signoff` lock, design, bench, coverage and mutant checks |
 | `make signoff` | every level to GDS, `signoff` on each, and the project checks below (use `make -k`) |
