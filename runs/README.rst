@@ -553,3 +553,12 @@ the routed layout.
      - (not rerun)
      - 7 router markers, all in the read side's clock gate hub, 5 of them against supply via stacks
      - 2 cells changed in footprint
+   * - carrier-eco-6
+     - partition
+     - timing ECO on carrier-route-6 by threshold swaps (386 cells, 2 sized up, no cell added), reroute of 7 nets with 3 supply via stacks taken out at the hub's markers, GDS and sign-off (SIGNOFF FAIL on one output)
+     - -4.9 (SS) in sign-off, cfg_rdata[26]; +1.7 into registers
+     - 1 output misses at SS
+     - +3.7 (FF) in sign-off, met in every mode
+     - 0
+     - routing, LVS and DRC clean; 1 router marker left at a stack then taken out
+     - 20,300 die

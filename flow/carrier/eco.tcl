@@ -85,11 +85,14 @@ repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 
   -sequence vt_swap -skip_pin_swap -verbose
 report_worst_slack -max
 
-# Resize and buffer only where swaps fall short, with placement estimates
-# for the new and changed nets
-# Buffer removal is left out: on the routed partition (run carrier-route-4)
-# its slew estimate crashed the repair (signal 11 in stitchTrees).
-if {[sta::worst_slack_cmd max] < 0.0} {
+# Resize and buffer only where swaps fall short of the margin, with
+# placement estimates for the new and changed nets
+# The margin holds for the reroute too: in run carrier-eco-6 an output that
+# the swaps left 4.6 ps inside it lost 9.5 ps when the router moved its
+# nets. Buffer removal is left out: on the routed partition (run
+# carrier-route-4) its slew estimate crashed the repair (signal 11 in
+# stitchTrees).
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(CARRIER_SETUP_MARGIN)} {
   est::set_parasitics_src placement
   repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose

@@ -10,7 +10,7 @@ carrier, with one mapper lane (`LANES` = 1). It is built for ASAP7 at 1.0 GHz
 at the slow corner, as eight copies of one hardened carrier partition
 (`dlfb_carrier`, eight SRAMs each) under a top of shared logic (`dlfb_top`).
 
-![Carrier partition at one lane, routed and filled, run carrier-route-6](runs/images/carrier-route-6.png)
+![Carrier partition at one lane, routed, filled and after its timing ECO, run carrier-eco-6](runs/images/carrier-eco-6.png)
 
 ![Top, routed and filled, run top-route-2](runs/images/top-route-2.png)
 
@@ -53,7 +53,16 @@ violations in the hub, one of them a short to VDD that fails LVS, and its
 sign-off meets hold in every mode (+3.2 ps at FF), the grid and data-net
 slew, and misses setup by 11.9 ps at SS on `pkt_data` port inputs, whose
 registers are clocked 51.6 ps before the reference register and carry
-global route's hold buffers. Spreading the edge
+global route's hold buffers. The timing ECO on that layout now swaps
+thresholds only, on the extracted parasitics (386 cells to a faster
+threshold, 2 sized up, no cell added), and takes out the supply via stack
+wherever a router marker in the hub puts a signal wire against it (three
+stacks). Its sign-off (run carrier-eco-6) passes routing, LVS, DRC, the
+grid, IR (0.263%), clocks, electrical and every register path (+1.7 ps
+setup at SS, +3.7 ps hold at FF), and misses one output, `cfg_rdata[26]`,
+by 4.9 ps at SS, because the ECO's reroute moved that port net. The ECO
+now resizes wherever swaps leave a path inside its margin, which has not
+been run yet. Spreading the edge
 flops and padding the placement did not empty those bins (run
 carrier-grt-8). The top has been floorplanned, placed, clocked and
 globally routed on views written from the routed partition of run
@@ -73,9 +82,9 @@ parasitics. Each names the run in `runs/` that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition in sign-off: setup WNS -11.9 ps at SS, +35.3 ps at TT, +62.0 ps at FF (functional mode) | carrier-route-6 |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition in sign-off: setup WNS -4.9 ps at SS (one output, `cfg_rdata[26]`; +1.7 ps into registers), +40.1 ps at TT, +64.8 ps at FF (functional mode) | carrier-eco-6 |
 | | | top in sign-off on the partition's views: setup WNS -318.0 ps at SS, -141.7 ps at TT, -51.4 ps at FF (functional mode); flat through the routed partition -566.7 ps at SS (make flat-timing) | top-route-2 |
-| hold | 8 ps uncertainty | partition in sign-off: +3.2 ps at FF, +10.3 ps at SS, +12.2 ps at TT, met in every mode | carrier-route-6 |
+| hold | 8 ps uncertainty | partition in sign-off: +3.7 ps at FF, +12.4 ps at SS, +10.9 ps at TT, met in every mode | carrier-eco-6 |
 | | | top in sign-off: -418.6 ps at SS and -304.5 ps at FF in the functional mode, -882.2 ps at SS in shift and capture | top-route-2 |
 | sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 at one lane, 1 GBd per carrier | bench-4 |
 | bench runs on the RTL | all pass | 9 of 9 | bench-4 |
@@ -89,16 +98,16 @@ parasitics. Each names the run in `runs/` that made it.
 | SLVT share at each level | at most 25% | partition 19.6%, top 7.1% in the finished layouts (make slvt-share) | carrier-route-4, top-route-2 |
 | frame strobe to every mapper | within four core cycles | four register stages on every carrier (make strobe-latency) | synthesized netlists |
 | global route overflow | none before detailed routing | partition 0 at two lanes; one lane with the paired array 0, then 12 after repair, and 0 after repair since carrier-grt-3 (0 in carrier-route-5); top 1,714, 518 on the floorplan from the track budget, 218 on the one-lane views, 108 with the stage spines, 0 on the views of the routed partition | carrier-route-4, carrier-grt-2, carrier-grt-4, top-route-2, top-grt-4, top-grt-7, top-grt-14, top-grt-19 |
-| detailed route | no violation | partition at one lane: 5 router violations after 24 iterations, all in the read side's clock gate hub, one an LVS short to VDD (4 before, with sign-off's routing, LVS and DRC passing); two lanes: 60 router violations, 5 LVS shorts and 2 DRC markers | carrier-route-6, carrier-route-5, carrier-route-4 |
+| detailed route | no violation | partition at one lane: after the timing ECO sign-off's routing, LVS and DRC pass (0 violations, 0 shorts); its route left 5 router violations in the read side's clock gate hub, one an LVS short to VDD; two lanes: 60 router violations, 5 LVS shorts and 2 DRC markers | carrier-eco-6, carrier-route-6, carrier-route-4 |
 | | | top 4,334 router violations, 283 LVS shorts and 1,323 DRC markers in sign-off, after three iterations | top-route-2 |
 | setup uncertainty, hold | 3% of each period, 8 ps | in the SDC of both levels | early sign-off |
 | port budgets | as the specification lists | in the SDC, `signoff --early` passes on the placed partition | make early-carrier |
-| static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | in sign-off: partition 0.263% (VDD), 0.181% (VSS) at one lane (0.500% and 0.442% at two lanes); top 6.757% (VDD), 6.562% (VSS). Estimates of the new grids, not signed off: partition 0.22% to 0.37%, top 2.01% (VDD), 2.34% (VSS) | carrier-route-6, carrier-route-4, top-route-2, carrier-grt-1, top-grt-4 |
+| static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | in sign-off: partition 0.263% (VDD), 0.183% (VSS) at one lane (0.500% and 0.442% at two lanes); top 6.757% (VDD), 6.562% (VSS). Estimates of the new grids, not signed off: partition 0.22% to 0.37%, top 2.01% (VDD), 2.34% (VSS) | carrier-eco-6, carrier-route-4, top-route-2, carrier-grt-1, top-grt-4 |
 | capacitance against OpenRCX | within 5% overall, R and C within 10% per layer | partition, on the run that the table is fitted on: per layer 0.0%, placement 0.0%, global route +13.6% (make rc-correlation) | carrier-route-4, rc-correlation-1 |
 | | | top with the same table: placement -11.8%, global route -4.0%, M5 capacitance -28.3% (make rc-correlation-top) | top-route-2, rc-correlation-1 |
 | post-CTS and post-global-route slack | within 25 ps of sign-off's | partition at one lane 2.0 ps optimistic after the tree, 3.3 ps after global route; top +292.9 ps after the tree, +3.1 ps after global route (make slack-correlation); on the one-lane views the top's two stages are 17.4 ps apart | carrier-route-5, top-route-2, top-grt-14 |
 | scan shift through every chain | both levels | partition's eight chains at placement and routed; the top's ten chains through the eight partitions' routed netlist in the finished top (make scan-sim-top) | carrier-route-4, top-route-2 |
-| power | none in the specification | partition 56.0 mW at one lane (57.8 mW at two), top 473.0 mW with its eight partitions, on the bench's workload at TT | carrier-route-6, carrier-route-4, top-route-2 |
+| power | none in the specification | partition 56.0 mW at one lane (57.8 mW at two), top 473.0 mW with its eight partitions, on the bench's workload at TT | carrier-eco-6, carrier-route-4, top-route-2 |
 
 ## Using the repository
 
