@@ -457,7 +457,11 @@ bench covers them at one.
        sign-off's routing, LVS and DRC pass (run carrier-route-5); with
        the hold buffers of a 15 ps margin the route ends with 5 there, one
        of them a short to VDD that fails routing and LVS in sign-off (run
-       carrier-route-6), and the hub's bins reach 79% at global route
+       carrier-route-6), and the hub's bins reach 79% at global route; the
+       timing ECO takes out the supply via stack wherever a marker puts a
+       signal wire against it (three stacks), and sign-off's routing, LVS
+       and DRC pass (run carrier-eco-6), so the hub's placement is still
+       to be fixed at its cause
    * - R25
      - The tree balances every gated branch to the 90th percentile of the
        leaves (556.6 ps, 11 ps under the latest), with delay buffers on each
@@ -613,9 +617,12 @@ bench covers them at one.
        carrier-eco-3): the markers sit where the placement fills 10 um bins
        to 70 to 84%, along the north edge's port flops and buffers and in
        the read side's clock gate hub, so the ECO's cells need free sites
-       there.
+       there. The ECO now swaps thresholds on the extracted parasitics and
+       adds no cell where swaps suffice, and its reroute of 7 nets ended
+       with no violation that sign-off sees (run carrier-eco-6).
      - a partition ECO whose reroute ends with no violation
-     - open
+     - fixed for an ECO that adds no cell (run carrier-eco-6); open for
+       one that adds cells
    * - R36
      - Read alone, the interface specification left outcomes that a
        checker needs open or in conflict: whether a gap near
