@@ -1241,7 +1241,19 @@ carrier-grt-6). A 25 ps margin at global route would take 5,130 hold
 buffers, so the ECO repairs the rest on the extraction. The ECO
 repairs from the routed extraction, whose hold reading equalled sign-off's
 (run carrier-route-4), so its 4 ps margin covers only the estimates of the
-nets that it adds. The link inputs of ``pkt_data`` have about 20 ps between
+nets that it adds, and with no cell added it repairs violations only.
+
+The ECO swaps thresholds first, which keeps every wire and every extracted
+parasitic, and resizes only where the swaps leave a path inside its 10 ps
+setup margin. It runs the incremental global route only when it adds a
+cell, so that the swapped cells' nets keep their guides. The reroute then
+clears only the nets of resized cells and of the route's markers, and
+takes out a supply via stack (M3 and M4 pads and the vias from M2 to M5 at
+one rail crossing) where a marker puts a signal wire against it. Each
+rail keeps its stacks on the straps 2.7 um to either side, and sign-off's
+grid and IR checks judge the result (three stacks, IR drop 0.263% and
+0.183%, run carrier-eco-6). The margin must also hold through the reroute,
+which moved 120 port nets in that run and took 9.5 ps from one output. The link inputs of ``pkt_data`` have about 20 ps between
 their hold and setup checks at the slow corner, less the variation of the
 tree that they do not share with the reference register, so the stages
 leave them short where setup has no room for a buffer, up to 17.8 ps at
