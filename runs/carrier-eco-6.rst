@@ -60,7 +60,10 @@ Change for the next run
 ``flow/carrier/eco.tcl`` resizes wherever the swaps leave a path inside
 the margin, not only where they leave it negative, so that the output's
 register and buffers are sized up before the reroute. The figures of this
-run were written to ``runs/signoff.csv``.
+run were written to ``runs/signoff.csv``, and the partition's abstract was
+written from its layout. The layout itself was not kept: the ECO stage,
+started again by a later make target after that change, empties its
+folder first, so the next ECO run rebuilds it from the committed scripts.
 
 Before and after
 ----------------
