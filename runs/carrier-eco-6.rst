@@ -59,7 +59,20 @@ Change for the next run
 
 ``flow/carrier/eco.tcl`` resizes wherever the swaps leave a path inside
 the margin, not only where they leave it negative, so that the output's
-register and buffers are sized up before the reroute. The figures of this
+register and buffers are sized up before the reroute. A scratch run of
+the changed repair on the layout of carrier-route-6 (flow variant
+``ecotest``, repair only, no reroute) sized two cells up and added one
+buffer, so its hold repair took the 4 ps margin and added one hold
+buffer: 5 cells new or changed, 9 nets to route again, setup +9.9 ps and
+hold +6.6 ps before the reroute::
+
+    [INFO RSZ-0040] Inserted 1 buffers.
+    [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+    eco: 1 cells added, hold margin 4 ps
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    eco: 5 cells new or changed, 9 nets to route again
+
+The figures of this
 run were written to ``runs/signoff.csv``, and the partition's abstract was
 written from its layout. The layout itself was not kept: the ECO stage,
 started again by a later make target after that change, empties its
