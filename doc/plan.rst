@@ -1282,6 +1282,17 @@ the register that the tree stage picked was clocked 73 ps later at global
 route in run top-grt-15. It reports the slack on the tree stage's
 constraints first, so that both readings stand in its log.
 
+The strip's registers come about 105 ps later at global route than the
+tree stage estimates, and the partitions' clock pins 42 to 116 ps later
+(run top-grt-19). Global route therefore balances each partition against
+the registers' mean again on its own parasitics, with the delay buffers
+in front of the partition's driver, and then repairs slew, setup and hold
+with the tree stage's margins, routing the changed nets after each step.
+In run top-grt-20 this took setup from -94.6 to -8.3 ps and hold from
+-57.3 to +4.1 ps at FF, with 2,258 hold buffers, but the setup repair also
+swapped the registers' root delay buffers to SLVT and moved the registers'
+mean 53 ps earlier than the balance had left it.
+
 Layer RC table
 ~~~~~~~~~~~~~~
 

@@ -45,7 +45,7 @@ endif
 # Inputs of the top's floorplan and placement
 top_floorplan_inputs = $(carrier_abstract_views) flow/top/outline.tcl flow/top/floorplan.tcl flow/top/track_budget.tcl \
   flow/top/pdn.tcl flow/top/bumps.tcl flow/common/scan_swap.tcl flow/common/check_design.tcl
-top_place_inputs = flow/top/scan_stitch.tcl flow/top/fence_members.tcl flow/top/pre_resize.tcl \
+top_place_inputs = flow/top/scan_stitch.tcl flow/top/fence_members.tcl flow/top/fence_legalize.tcl flow/top/pre_resize.tcl \
   flow/top/port_buffers.tcl flow/top/broadcast.tcl \
   flow/common/check_design.tcl
 
@@ -110,11 +110,11 @@ top-ir: top-place
 # Inputs of the top's clock tree, routing and finishing stages. The clock
 # tree reads the partition's views for its internal insertion delay, and
 # the finishing stage merges the partition's layout once it exists.
-top_cts_inputs = flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/repair.sdc \
+top_cts_inputs = flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/partition_insertion.tcl flow/top/repair.sdc \
   flow/top/fence_legalize.tcl flow/top/fence_members.tcl flow/top/report_slack.tcl \
   flow/top/clock_report.tcl $(FLOW_PLATFORM)/lists/clock_buffers.txt $(carrier_abstract_views)
 top_grt_inputs = flow/top/global_route.tcl flow/top/pre_grt.tcl flow/top/post_grt.tcl \
-  flow/top/fence_legalize.tcl flow/top/fence_members.tcl flow/top/report_slack.tcl \
+  flow/top/grt_balance.tcl flow/top/partition_insertion.tcl flow/top/fence_legalize.tcl flow/top/fence_members.tcl flow/top/report_slack.tcl \
   flow/top/clock_report.tcl
 top_route_inputs =
 top_final_inputs = flow/top/pre_final.tcl $(wildcard $(CARRIER_LAYOUT)/6_final.gds)

@@ -562,3 +562,21 @@ the routed layout.
      - 0
      - routing, LVS and DRC clean; 1 router marker left at a stack then taken out
      - 20,300 die
+   * - top-grt-20
+     - top
+     - synthesis to global route on the views of the routed partition (carrier-route-6); partitions balanced against the registers and slew, setup and hold repaired at global route
+     - -8.3 at global route after repair (-94.6 before, -99.3 after the tree), the packet input gate's enable; func one corner a session -80.2
+     - -8.3 at global route after repair
+     - -3.9 (slow), +4.1 (fast) at global route after repair, 2,258 hold buffers; func one corner a session -23.9 (SS), -62.6 (FF), on clk to axil_clk paths
+     - 0
+     - not routed
+     - 203,485 die, 50,650 cells after the tree, 53,606 after global route
+   * - top-route-3
+     - top
+     - trial detailed route of top-grt-20 at four threads, stopped 90% through iteration 1 after 2 h 33 min; not kept
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0 at global route
+     - 19,550 router violations after iteration 0 (4,741 shorts), 6,483 at 90% of iteration 1
+     - 203,485 die

@@ -108,7 +108,12 @@ export TOP_COLUMN_BUFFER = BUFx4f_ASAP7_75t_L
 # Buffers at both ends of a north-row carrier group's crossing of the south
 # row, each driving about 180 um of M7
 export TOP_GROUP_BUFFER = BUFx12f_ASAP7_75t_L
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/fence_members.tcl
+# Collect the fence members and pull the cells on a partition's edge into
+# the fence beside it before legalizing, as the later stages do. On the
+# views of run carrier-route-6 the repair left a buffer between the north
+# row's top edge and the strip's fence, outside every fence, and the
+# legalizer found no row for it (DPL-0036).
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/fence_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/check_design.tcl
 
 # Clock tree, with the partitions hung on the tree afterwards and the

@@ -5,9 +5,7 @@ load_design 4_cts.odb 4_cts.sdc
 source $::env(PROJECT_ROOT)/flow/top/pre_grt.tcl
 
 # Route with the overflow allowed, so that the result can be read and
-# routed in detail. The stock stage's incremental repairs took hours on
-# this top while overflow was left, so timing repair after global route is
-# left to the ECO on the routed top.
+# routed in detail
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
@@ -24,8 +22,45 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 source $::env(PROJECT_ROOT)/flow/top/repair.sdc
 estimate_parasitics -global_routing
+report_corner_slack "post_grt: read again"
 
-# Report the slack with global-route parasitics
+# Balance the partitions against the registers on the routed tree, and read
+# the constraints again for the new mean
+source $::env(PROJECT_ROOT)/flow/top/grt_balance.tcl
+source $::env(TOP_SDC)
+source $::env(PROJECT_ROOT)/flow/top/repair.sdc
+estimate_parasitics -global_routing
+report_corner_slack "post_grt: partitions balanced"
+
+# Repair slew and capacitance on the routed wires, then setup and hold with
+# the tree stage's margins, and route the changed nets after each step. The
+# tree stage repaired on placement's estimate: a receive stage register
+# then drove 51.6 fF of routed scan wire from its output at 670 ps of slew
+# (rx_out_data[428], -141.2 ps), and the strip's scan inputs missed hold by
+# up to 57.3 ps at FF, both in run top-grt-19. With no overflow left the
+# incremental routes touch only the changed nets.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_corner_slack "post_grt: after design repair"
+
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
+  -allow_congestion
+check_placement -verbose
+
+# Read the constraints again, since the repairs move the registers' mean,
+# and report the slack with global-route parasitics
+estimate_parasitics -global_routing
+source $::env(TOP_SDC)
+source $::env(PROJECT_ROOT)/flow/top/repair.sdc
+estimate_parasitics -global_routing
 source $::env(PROJECT_ROOT)/flow/top/post_grt.tcl
 
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -72,7 +72,13 @@ at TT), rx_clk port registers within 8.7 ps of their mean, setup
 -141.2 ps and hold -48.6 ps at SS, all estimates. Its grid joins every
 partition strap through via arrays (2.0% estimated drop), its chains cross
 clock branches through lock-up latches, and the partition's views agree
-with flat timing.
+with flat timing. On views of the routed partition of run carrier-route-6
+the top's global route balances each partition against the registers and
+repairs slew, setup and hold on its own parasitics (run top-grt-20):
+setup -8.3 ps and hold -3.9 ps at SS in the flow's reading, but -80.2 ps
+setup when one corner is read a session, as sign-off does. A trial
+detailed route of it at four threads was stopped 90% through its second
+iteration with 6,483 violations (run top-route-3).
 The open items are in `signoff/pending`.
 
 ## Targets and results
