@@ -9,8 +9,8 @@ PROJECT_CHECKS_OPENROAD := openroad -exit -no_init -threads 1
 # Stage of the partition that the SLVT share is counted on, and the netlists
 # that the strobe is traced through
 SLVT_CARRIER_STAGE ?= place
-SLVT_CARRIER_ODB = $(if $(filter eco,$(SLVT_CARRIER_STAGE)),$(CARRIER_LAYOUT)/6_final.odb,\
-  build/carrier/results/asap7/dlfb_carrier/base/$(flow_result_$(SLVT_CARRIER_STAGE)))
+slvt_carrier_base = build/carrier/results/asap7/dlfb_carrier/base/$(flow_result_$(SLVT_CARRIER_STAGE))
+SLVT_CARRIER_ODB = $(if $(filter eco,$(SLVT_CARRIER_STAGE)),$(CARRIER_LAYOUT)/6_final.odb,$(slvt_carrier_base))
 SLVT_TOP_STAGE ?= place
 SLVT_TOP_ODB = build/top/results/asap7/dlfb_top/base/$(flow_result_$(SLVT_TOP_STAGE))
 STROBE_TOP_NETLIST ?= $(TOP_SYNTH_NETLIST)
