@@ -1253,7 +1253,18 @@ one rail crossing) where a marker puts a signal wire against it. Each
 rail keeps its stacks on the straps 2.7 um to either side, and sign-off's
 grid and IR checks judge the result (three stacks, IR drop 0.263% and
 0.183%, run carrier-eco-6). The margin must also hold through the reroute,
-which moved 120 port nets in that run and took 9.5 ps from one output. The link inputs of ``pkt_data`` have about 20 ps between
+which moved 120 port nets in that run and took 9.5 ps from one output.
+After the reroute, a last step extracts the rewired layout and swaps
+thresholds on the paths within 2 ps of a miss. A swap keeps the cell's
+layout and pins, so that step changes no wire and needs no route; it undoes
+any change of size that the kit's swap sequence makes, and stops the stage
+if the swaps break hold, since no hold buffer can be added there. Its
+margin is small because each swap takes hold slack from the paths through
+the faster cell. On the unchanged layout of carrier-route-6 it moved setup
+from -12.7 to +0.4 ps with 123 swaps and hold unchanged at +3.2 ps (a trial
+for run carrier-eco-7).
+
+The link inputs of ``pkt_data`` have about 20 ps between
 their hold and setup checks at the slow corner, less the variation of the
 tree that they do not share with the reference register, so the stages
 leave them short where setup has no room for a buffer, up to 17.8 ps at

@@ -91,6 +91,9 @@ flow_steps_cts = do-cts
 flow_steps_grt = do-grt
 flow_steps_carrier_grt = run RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 flow_steps_top_grt = run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+# The top's hold between clk and its divided clocks, repaired at global
+# route in a session with the fast corner's views alone
+flow_after_top_grt = run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/grt_crossing_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
 # Detailed routing stops after iteration 24, the 25th, since the router
 # counts from 0. A route that has not converged by then is finished as it
 # stands, so that its violations are read, rather than run to the stock
@@ -139,6 +142,7 @@ $(FLOW_BUILD)/$(1)/stamps/$(2).done: $(FLOW_BUILD)/$(1)/stamps/$(2).sum
 	@echo "$(1)-$(2): running"
 	@date +%s > $$(@D)/$(2).start
 	$$(call flow_orfs,$(1)) $(or $(flow_steps_$(1)_$(2)),$(flow_steps_$(2)))
+	$(if $(flow_after_$(1)_$(2)),$$(call flow_orfs,$(1)) $(flow_after_$(1)_$(2)))
 	@echo "$(1)-$(2): done in $$$$(( $$$$(date +%s) - $$$$(cat $$(@D)/$(2).start) )) s"
 	@$$(flow_commit)
 	@touch $$@
@@ -154,7 +158,7 @@ CARRIER_ECO_RESULTS := $(call flow_results,carrier)/../eco
 carrier-eco: $(FLOW_BUILD)/carrier/stamps/eco.done
 
 $(FLOW_BUILD)/carrier/stamps/eco.sum: flow-force $(FLOW_BUILD)/carrier/stamps/final.done
-	$(call flow_sum,$(carrier_inputs) flow/carrier/eco.tcl flow/carrier/eco_wiring.tcl $(carrier_final_inputs) \
+	$(call flow_sum,$(carrier_inputs) flow/carrier/eco.tcl flow/carrier/eco_wiring.tcl flow/carrier/eco_trim.tcl $(carrier_final_inputs) \
 	  $(call flow_results,carrier)/6_final.odb \
 	  $(call flow_reports,carrier)/5_route_drc.rpt)
 
@@ -168,6 +172,8 @@ $(FLOW_BUILD)/carrier/stamps/eco.done: $(FLOW_BUILD)/carrier/stamps/eco.sum
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco_wiring.tcl RUN_LOG_NAME_STEM=6_eco_wiring
+	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim
 	$(call flow_orfs,carrier) FLOW_VARIANT=eco $(carrier_final_hook) do-6_final.sdc do-6_report do-gds
 	@echo "carrier-eco: done in $$(( $$(date +%s) - $$(cat $(@D)/eco.start) )) s"
 	@$(flow_commit)

@@ -113,7 +113,7 @@ top-ir: top-place
 top_cts_inputs = flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/partition_insertion.tcl flow/top/repair.sdc \
   flow/top/fence_legalize.tcl flow/top/fence_members.tcl flow/top/report_slack.tcl \
   flow/top/clock_report.tcl $(FLOW_PLATFORM)/lists/clock_buffers.txt $(carrier_abstract_views)
-top_grt_inputs = flow/top/global_route.tcl flow/top/pre_grt.tcl flow/top/post_grt.tcl \
+top_grt_inputs = flow/top/global_route.tcl flow/top/grt_crossing_hold.tcl flow/top/pre_grt.tcl flow/top/post_grt.tcl \
   flow/top/grt_balance.tcl flow/top/partition_insertion.tcl flow/top/fence_legalize.tcl flow/top/fence_members.tcl flow/top/report_slack.tcl \
   flow/top/clock_report.tcl
 top_route_inputs =

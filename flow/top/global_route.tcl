@@ -47,7 +47,54 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_corner_slack "post_grt: after design repair"
 
+# Keep the setup repair off the clock trees. In run top-grt-20 it swapped
+# 15 of the registers' tree cells to SLVT (the 11 delay buffers in front of
+# its root among them), which moved the registers' mean 53 ps earlier,
+# where the balance above had left the partitions' flops within 12 ps of it.
+# The trees are followed from each clock's source through buffers,
+# inverters and clock gates.
+proc clock_tree_cells {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_property $source is_port]} {
+        set bterm [$block findBTerm [get_full_name $source]]
+        lappend nets [$bterm getNet]
+      } else {
+        set iterm [$block findITerm [get_full_name $source]]
+        if {$iterm ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  set cells {}
+  set seen {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV|ICG|HB)} [[$inst getMaster] getName]]} continue
+      if {[dict exists $cells [$inst getName]]} continue
+      dict set cells [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+set tree_cells [clock_tree_cells]
+puts "post_grt: [llength $tree_cells] clock tree cells kept from the setup repair"
+set_dont_touch [get_cells $tree_cells]
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -verbose
+unset_dont_touch [get_cells $tree_cells]
 repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement

@@ -18,20 +18,32 @@ foreach library [concat $::env([dict get $lists $corner]) \
 }
 read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
 
-# Read the mode's constraints with the tree propagated
-set ::SIGNOFF_MODE $::env(TIMING_MODE)
-set ::clock_tree_built 1
-source $::env(SDC_FILE)
+# Estimate the wires, from global route where it has run
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
-if {[scan $::env(REPORT_STAGE) %d] >= 5} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
+proc estimate_wires {} {
+  if {[scan $::env(REPORT_STAGE) %d] >= 5} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
+
+# Read the mode's constraints with the tree propagated, after the wires are
+# estimated, as sign-off reads them after its extraction: the port delays
+# count from the register nearest the mean clock arrival, which the SDC
+# picks when it is read. Read before the estimate, they counted from a
+# register 72 ps later at SS than in the flow's session (run top-grt-20).
+# The wires are estimated again, since the loads that the SDC sets are
+# timed only after that.
+estimate_wires
+set ::SIGNOFF_MODE $::env(TIMING_MODE)
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+estimate_wires
 
 # Report the worst slack and its endpoints
 foreach {check side} {setup max hold min} {

@@ -335,6 +335,21 @@ if {$regs_net eq "NULL"} {
 }
 set strip_roots [linsert $strip_roots 0 [[[$regs_net getFirstOutput] getInst] getName] $regs_net]
 
+# Give the strip's clock gates the fastest threshold. Each sits at the top
+# of a tree about 420 ps deep, so its enable has that much less time than
+# a register's input: the packet input gate's enable, from pkt_tvalid,
+# missed setup by 10.4 ps at SS at global route, 62.4 ps of it the gate's
+# setup time at the regular threshold (run top-grt-20). The fastest
+# threshold's gate sets up in about 24 ps less and keeps the footprint.
+foreach {root_name root_net} $strip_roots {
+  set gate [$block findInst $root_name]
+  set master [[$gate getMaster] getName]
+  if {[regexp {^(ICG\w+)_(R|L)$} $master -> base]} {
+    $gate swapMaster [[ord::get_db] findMaster ${base}_SL]
+    puts "post_cts: clock gate $root_name from $master to ${base}_SL"
+  }
+}
+
 # Take each tree's builder cells off and build it again
 set strip_trees {}
 set strip_tree_leaves {}
