@@ -173,7 +173,9 @@ $(FLOW_BUILD)/carrier/stamps/eco.done: $(FLOW_BUILD)/carrier/stamps/eco.sum
 	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco_wiring.tcl RUN_LOG_NAME_STEM=6_eco_wiring
 	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_extract ECO_TRIM_STEP=extract
+	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim ECO_TRIM_STEP=swap
 	$(call flow_orfs,carrier) FLOW_VARIANT=eco $(carrier_final_hook) do-6_final.sdc do-6_report do-gds
 	@echo "carrier-eco: done in $$(( $$(date +%s) - $$(cat $(@D)/eco.start) )) s"
 	@$(flow_commit)

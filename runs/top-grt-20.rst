@@ -205,3 +205,39 @@ was not measured, since the incremental routes print no congestion
 report. The hold
 paths between the ``clk`` and ``axil_clk`` registers, which the flow
 leaves to sign-off, miss by up to 62.6 ps at FF one corner a session.
+
+Read again, one corner a session
+--------------------------------
+
+A later reading of the same layout found the cause of the 72 ps: the
+one-corner report (``flow/top/mode_timing.tcl``) read the SDC before it
+estimated the wires, so the SDC picked the register nearest the mean
+clock arrival from arrivals without wire delays, while sign-off reads
+the SDC after its extraction. With the SDC read after the estimate and
+the wires estimated again (the script as now committed), the one-corner
+reading agrees with the flow's::
+
+    mode_timing: func slow setup WNS -10.4 TNS -10.4 ps
+    mode_timing: func slow hold WNS -13.6 TNS -15.3 ps
+    mode_timing: func fast hold WNS -41.9 TNS -4648.1 ps
+
+The setup miss is the packet input gate's enable (``u_pkt_in/u_in_gate/
+u_icg/ENA``, -10.4 ps at SS), whose library setup time at the regular
+threshold is 62.4 ps of the path. The hold misses are the crossings
+between ``clk`` and ``axil_clk`` that the flow leaves out of repair
+(``u_axil/u_bridge/cfg_wstrb[2]`` -41.9 ps at FF, 257 endpoints), each
+with at least 205 ps of setup slack at SS.
+
+Two trials on a copy of this layout, not routed: the new fast-only hold
+step (``flow/top/grt_crossing_hold.tcl``, functional mode) added 226 hold
+buffers and met hold, and the gate swapped to ``ICGx1_ASAP7_75t_SL`` met
+its enable. Read one corner a session afterwards, func setup and hold
+pass at SS and FF. Shift and capture pass at SS and miss hold by 4.0 ps
+at FF on encoder links into the partitions (72 endpoints), where
+test_mode holds the clock gates' SE pins at 1 and OpenSTA then clocks
+none of ``u_pkt_in``'s gated registers, so the port delays count from
+another register 8.6 ps earlier; sign-off times those registers, so
+that figure is not sign-off's. A first trial that also repaired in shift
+on that reading cost ``u_carrier1/enc_in_tvalid`` 13.6 ps of setup at SS.
+The scripts of the next top run take both fixes, and keep the setup
+repair off the clock trees' 1,264 cells.

@@ -54,6 +54,8 @@ foreach bterm [$block getBTerms] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PROJECT_ROOT)/flow/carrier/vt_swap.tcl
+set wired [wired_nets]
 
 # Swap the registers at the ends of port paths within the margin to the
 # fastest threshold. In run carrier-route-5 repair's swaps left the
@@ -79,20 +81,16 @@ puts "eco: $swapped port registers swapped to the fastest threshold"
 report_worst_slack -max
 
 # Repair setup with threshold swaps first, which keep every wire
-# Pin swaps are left out, because they would move a net to another pin
-# of an unchanged footprint, whose wires the reroute below keeps.
-repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 \
-  -sequence vt_swap -skip_pin_swap -verbose
+swap_to_fastest $::env(CARRIER_SETUP_MARGIN) 10
 report_worst_slack -max
 
-# Resize and buffer only where swaps fall short of the margin, with
-# placement estimates for the new and changed nets
-# The margin holds for the reroute too: in run carrier-eco-6 an output that
-# the swaps left 4.6 ps inside it lost 9.5 ps when the router moved its
-# nets. Buffer removal is left out: on the routed partition (run
-# carrier-route-4) its slew estimate crashed the repair (signal 11 in
-# stitchTrees).
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(CARRIER_SETUP_MARGIN)} {
+# Resize and buffer only where swaps leave a miss, with placement
+# estimates for the new and changed nets. The kit's repair clears the wires
+# of every net that it tries, so it runs only when it must; the trim after
+# the reroute takes what the reroute costs. Buffer removal is left out: on
+# the routed partition (run carrier-route-4) its slew estimate crashed the
+# repair (signal 11 in stitchTrees).
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   est::set_parasitics_src placement
   repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
@@ -167,6 +165,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $changed cells new or changed, [dict size $touched] nets to route again"
+set cleared 0
+foreach name $wired {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL" && ![dict exists $touched $name]} {
+    incr cleared
+  }
+}
+puts "eco: $cleared more nets lost their wires in the repairs"
 
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

@@ -9,13 +9,20 @@ set block [ord::get_db_block]
 # reroute and ended 4.9 ps short. A swap to another threshold keeps the
 # cell's layout and pins, since the kit's three flavors differ only in
 # their implant layer, so this step changes no wire and needs no reroute.
-# It times the rewired layout from its own extraction.
+# It times the rewired layout from its own extraction, made in a session
+# of its own: the extraction rewrites every net's wire in its own order,
+# and a database written after it lost 212 nets' wires and left thousands
+# of spacing and minimum-area markers (run carrier-eco-7).
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco_trim.spef
+set spef $::env(RESULTS_DIR)/6_eco_trim.spef
+if {$::env(ECO_TRIM_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_trim.spef
+  read_spef -corner $corner $spef
 }
 
 # Read the constraints again on the extraction, so that the port delays
@@ -24,58 +31,47 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 source $::env(CARRIER_SDC)
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_trim.spef
+  read_spef -corner $corner $spef
 }
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Note every cell's master, to count and check the swaps
+# Note every cell's master and every wired net, to check the swaps
+source $::env(PROJECT_ROOT)/flow/carrier/vt_swap.tcl
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set wired [wired_nets]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # Swap thresholds on the paths within a small margin. The margin is kept
 # small, because every path that it reaches loses some hold slack at the
 # cells that it speeds up, and no hold buffer can be added without a route.
 # The global router's callbacks must be open for a swap (a swap without
-# them stopped the kit's repair with signal 11); its incremental route is
-# never ended, since no wire changes.
+# them stopped the kit with signal 11); its incremental route is never
+# ended, since no wire changes.
 set trim_margin 2.0
-set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-repair_timing -setup -setup_margin $trim_margin -repair_tns 100 \
-  -sequence vt_swap -skip_pin_swap -verbose
+set swapped [swap_to_fastest $trim_margin 10]
 
-# Only threshold flavors may change. The kit's swap sequence can also pick
-# a larger size of a cell that is already at the fastest threshold (run
-# carrier-eco-7's trial on carrier-route-6: INVx1 to INVx2); such a cell
-# gets its old master back, because its footprint would need a reroute.
-set swapped 0
-set restored 0
-set db [ord::get_db]
+# Only threshold flavors may change, and every wire must stay
 foreach inst [$block getInsts] {
   set old [dict get $masters [$inst getName]]
   set new [[$inst getMaster] getName]
-  if {$old eq $new} continue
   if {[regsub {_(R|L|SL)$} $old ""] ne [regsub {_(R|L|SL)$} $new ""]} {
-    puts "eco_trim: [$inst getName] $old kept, not $new, which is no threshold swap"
-    $inst swapMaster [$db findMaster $old]
-    incr restored
-    continue
+    error "eco_trim: [$inst getName] changed from $old to $new, not a threshold swap"
   }
-  puts "eco_trim: [$inst getName] $old -> $new"
-  incr swapped
 }
-puts "eco_trim: $restored changes of size undone"
-if {[$block getInsts] ne "" && [llength [$block getInsts]] != [dict size $masters]} {
-  error "eco_trim: the cell count changed from [dict size $masters] to [llength [$block getInsts]]"
+foreach name $wired {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    error "eco_trim: the net $name lost its wire"
+  }
 }
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco_trim: %d cells swapped, worst hold %.2f ps before and %.2f ps after" \
-  $swapped $hold_before $hold_after]
+  [llength [lsort -unique $swapped]] $hold_before $hold_after]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

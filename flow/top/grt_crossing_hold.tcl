@@ -1,18 +1,14 @@
-# Hold between clk and its divided clocks at global route, one corner a session
-#
-# The global-route stage times both corners in one session, where the
-# divided axil_clk and the forwarded axil_aclk take the other corner's
-# latency up to their divider, so repair.sdc leaves their hold checks
-# against clk out of its repair. One corner a session, as sign-off reads
-# them, those paths missed hold by up to 41.9 ps at FF in run top-grt-20
-# (257 endpoints, the register bridge's write data and strobes and the
-# AXI4-Lite synchroniser), each with at least 205 ps of setup slack at SS.
-# This step loads the fast views alone, reads the functional mode,
-# repairs hold there with the crossings timed, and routes the new buffers.
+# Crossing hold at global route, fast corner alone
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 
+# Read the fast views alone. With both corners in one session the divided
+# axil_clk and the forwarded axil_aclk take the other corner's latency up
+# to their divider, so the stage before leaves their hold checks against
+# clk out of its repair (repair.sdc). Read one corner a session, as
+# sign-off reads them, those paths missed hold by up to 41.9 ps at FF in
+# run top-grt-20, on 257 endpoints.
 set partition_view [lsearch -inline -glob $::env(ADDITIONAL_LIBS) */dlfb_carrier_slow.lib]
 if {$partition_view eq ""} {
   error "grt_crossing_hold: no partition view among the libraries"
@@ -25,6 +21,7 @@ foreach library [concat $::env(BC_NLDM_LIB_FILES) \
 read_db $::env(RESULTS_DIR)/5_1_grt.odb
 source $::env(PROJECT_ROOT)/flow/top/report_slack.tcl
 
+# Set the layer RC
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)
 } else {
@@ -60,8 +57,8 @@ estimate_parasitics -global_routing
 report_corner_slack "grt_crossing_hold: $mode, fast alone"
 
 # Repair hold. Setup is checked here at FF only. The paths that the repair
-# reaches had over 200 ps of setup slack at SS in run top-grt-20, and the
-# stage reads SS again after this step.
+# reaches had over 200 ps of setup slack at SS in run top-grt-20, and
+# make top-mode-timing reads SS again one corner a session.
 set cells_before [llength [[ord::get_db_block] getInsts]]
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
@@ -69,6 +66,8 @@ repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin 0 -verbo
 detailed_placement
 global_route -end_incremental -allow_congestion
 check_placement -verbose
+
+# Report and save
 estimate_parasitics -global_routing
 puts "grt_crossing_hold: $mode, [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
 report_corner_slack "grt_crossing_hold: $mode, after repair"
