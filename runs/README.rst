@@ -562,6 +562,15 @@ the routed layout.
      - 0
      - routing, LVS and DRC clean; 1 router marker left at a stack then taken out
      - 20,300 die
+   * - carrier-eco-7
+     - partition
+     - timing ECO on carrier-route-6 resizing within the margin, reroute, and a trim that wrote the layout after its own extraction (layout broken)
+     - not judged: the trim read -9.5 on open nets, sign-off +7.3
+     - not judged
+     - +6.8 (FF) in sign-off, not judged
+     - (not judged)
+     - 2 open nets, 15,453 M2 minimum-area and thousands of spacing markers from the trim's database
+     - 20,300 die
    * - top-grt-20
      - top
      - synthesis to global route on the views of the routed partition (carrier-route-6); partitions balanced against the registers and slew, setup and hold repaired at global route
