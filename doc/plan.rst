@@ -1243,26 +1243,37 @@ repairs from the routed extraction, whose hold reading equalled sign-off's
 (run carrier-route-4), so its 4 ps margin covers only the estimates of the
 nets that it adds, and with no cell added it repairs violations only.
 
-The ECO swaps thresholds first, which keeps every wire and every extracted
-parasitic, and resizes only where the swaps leave a path inside its 10 ps
-setup margin. It runs the incremental global route only when it adds a
-cell, so that the swapped cells' nets keep their guides. The reroute then
-clears only the nets of resized cells and of the route's markers, and
-takes out a supply via stack (M3 and M4 pads and the vias from M2 to M5 at
-one rail crossing) where a marker puts a signal wire against it. Each
-rail keeps its stacks on the straps 2.7 um to either side, and sign-off's
-grid and IR checks judge the result (three stacks, IR drop 0.263% and
-0.183%, run carrier-eco-6). The margin must also hold through the reroute,
-which moved 120 port nets in that run and took 9.5 ps from one output.
-After the reroute, a last step extracts the rewired layout and swaps
-thresholds on the paths within 2 ps of a miss. A swap keeps the cell's
-layout and pins, so that step changes no wire and needs no route; it undoes
-any change of size that the kit's swap sequence makes, and stops the stage
-if the swaps break hold, since no hold buffer can be added there. Its
-margin is small because each swap takes hold slack from the paths through
-the faster cell. On the unchanged layout of carrier-route-6 it moved setup
-from -12.7 to +0.4 ps with 123 swaps and hold unchanged at +3.2 ps (a trial
-for run carrier-eco-7).
+The ECO swaps every cell on the paths within its 10 ps setup margin to
+SLVT, straight in the database. A swap keeps the cell's layout, pins,
+wires and extracted parasitics. The kit's own repair is not used for
+swaps, because it runs them through the global router's incremental mode,
+which clears the wire of every net that it marks: on carrier-route-6 its
+107 swaps cleared 211 nets, so every reroute before run carrier-eco-8
+routed several hundred nets from nothing and moved over 100 port nets.
+The swaps are saved and the repair goes on in a new session, since the
+marks survive in the session that made them. The kit's repair resizes and
+buffers only where the swaps leave a miss, and it repairs hold with a
+4 ps margin only when it has added a cell. The reroute then clears the
+nets of new and resized cells, of the route's markers, and of the markers
+that one pass of the router finds on the loaded layout (about 500 M1 and
+M2 spacing markers in the read side's clock gate hub, which the router
+does not clear while their nets keep their wires). It takes out a supply
+via stack (M3 and M4 pads and the vias from M2 to M5 at one rail
+crossing) where a marker puts a signal wire against it. Each rail keeps
+its stacks on the straps 2.7 um to either side, and sign-off's grid and
+IR checks judge the result (three stacks, IR drop 0.263% and 0.183%, run
+carrier-eco-6).
+
+After the reroute, a last step extracts the rewired layout in a session
+of its own and swaps to SLVT on the paths within 2 ps of a miss, in a
+second session that reads that extraction. It changes no wire, and it
+stops the stage if a net loses its wire or if the swaps break hold, since
+no hold buffer can be added there. The extraction must not share a
+session with a database write: it puts every wire into its own order, and
+the layout written after it lost 212 nets' wires (run carrier-eco-7). On
+the unchanged layout of carrier-route-6 the step moved setup from -11.5
+to -0.9 ps with 370 swaps, hold unchanged at +3.2 ps, and every wire
+stayed as it was.
 
 The link inputs of ``pkt_data`` have about 20 ps between
 their hold and setup checks at the slow corner, less the variation of the

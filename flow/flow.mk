@@ -104,10 +104,12 @@ ROUTE_ITERATIONS ?= 24
 ROUTE_THREADS ?= 8
 flow_steps_route = NUM_CORES=$(ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) \
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-# The top routes with overflow left by global route, so its detailed route
-# stops after iteration 3 (four iterations) and its violations are read
-# from that layout.
-TOP_ROUTE_ITERATIONS ?= 3
+# The top's detailed route stops after iteration 24 as the partition's
+# does. From a global route without overflow it went from 19,550
+# violations after iteration 0 to 72 after iteration 6 at seven threads,
+# and then spent an hour on each iteration in two regions of the mid
+# channel (run top-route-4).
+TOP_ROUTE_ITERATIONS ?= 24
 flow_steps_top_route = DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 flow_steps_final = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -158,7 +160,8 @@ CARRIER_ECO_RESULTS := $(call flow_results,carrier)/../eco
 carrier-eco: $(FLOW_BUILD)/carrier/stamps/eco.done
 
 $(FLOW_BUILD)/carrier/stamps/eco.sum: flow-force $(FLOW_BUILD)/carrier/stamps/final.done
-	$(call flow_sum,$(carrier_inputs) flow/carrier/eco.tcl flow/carrier/eco_wiring.tcl flow/carrier/eco_trim.tcl $(carrier_final_inputs) \
+	$(call flow_sum,$(carrier_inputs) flow/carrier/eco.tcl flow/carrier/vt_swap.tcl flow/carrier/eco_wiring.tcl flow/carrier/eco_trim.tcl \
+	  $(carrier_final_inputs) \
 	  $(call flow_results,carrier)/6_final.odb \
 	  $(call flow_reports,carrier)/5_route_drc.rpt)
 
@@ -169,7 +172,9 @@ $(FLOW_BUILD)/carrier/stamps/eco.done: $(FLOW_BUILD)/carrier/stamps/eco.sum
 	cp $(addprefix $(call flow_results,carrier)/,6_final.odb 6_final.sdc 6_final.spef 5_route.sdc) \
 	  $(call flow_reports,carrier)/5_route_drc.rpt $(CARRIER_ECO_RESULTS)/
 	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco.tcl RUN_LOG_NAME_STEM=6_eco_swap ECO_STEP=swap
+	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_STEP=repair
 	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco_wiring.tcl RUN_LOG_NAME_STEM=6_eco_wiring
 	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
