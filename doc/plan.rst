@@ -1243,30 +1243,31 @@ repairs from the routed extraction, whose hold reading equalled sign-off's
 (run carrier-route-4), so its 4 ps margin covers only the estimates of the
 nets that it adds, and with no cell added it repairs violations only.
 
-The ECO swaps every cell on the paths within its 10 ps setup margin to
-SLVT, straight in the database. A swap keeps the cell's layout, pins,
-wires and extracted parasitics. The kit's own repair is not used for
-swaps, because it runs them through the global router's incremental mode,
-which clears the wire of every net that it marks: on carrier-route-6 its
-107 swaps cleared 211 nets, so every reroute before run carrier-eco-8
-routed several hundred nets from nothing and moved over 100 port nets.
-The swaps are saved and the repair goes on in a new session, since the
-marks survive in the session that made them. The kit's repair resizes and
-buffers only where the swaps leave a miss, and it repairs hold with a
-4 ps margin only when it has added a cell. The reroute then clears the
-nets of new and resized cells, of the route's markers, and of the markers
-that one pass of the router finds on the loaded layout (about 500 M1 and
-M2 spacing markers in the read side's clock gate hub, which the router
-does not clear while their nets keep their wires). It takes out a supply
-via stack (M3 and M4 pads and the vias from M2 to M5 at one rail
-crossing) where a marker puts a signal wire against it. Each rail keeps
-its stacks on the straps 2.7 um to either side, and sign-off's grid and
-IR checks judge the result (three stacks, IR drop 0.263% and 0.183%, run
-carrier-eco-6).
+The ECO swaps thresholds first with the kit's repair, and resizes where
+the swaps leave a path inside its 10 ps setup margin. It repairs hold
+with a 4 ps margin only when it has added a cell, and runs the
+incremental global route only then. The kit's repair makes its swaps
+through the global router's incremental mode, which clears the wire of
+every net that it marks, so the reroute routes the nets of every tried
+cell again, several hundred of them (on carrier-route-6, 107 swaps
+cleared 211 nets). That reroute converges: 1 marker in run carrier-eco-6
+and 6 in carrier-eco-7. Two runs that kept those wires, by swapping in
+the database, did not: the router finds about 500 M1 and M2 spacing
+markers in the read side's clock gate hub of the loaded layout, and it
+left 634 markers after seven iterations with 13 nets to route (run
+carrier-eco-8) and 3,065 after six with the 311 nets of those markers
+cleared (run carrier-eco-9). The reroute takes out a supply via stack
+(M3 and M4 pads and the vias from M2 to M5 at one rail crossing) where a
+marker puts a signal wire against it. Each rail keeps its stacks on the
+straps 2.7 um to either side, and sign-off's grid and IR checks judge
+the result (three stacks, IR drop 0.263% and 0.183%, run carrier-eco-6).
+The reroute moves port nets (120 in carrier-eco-6, one of them for
+9.5 ps), which the setup margin and the trim below must cover.
 
 After the reroute, a last step extracts the rewired layout in a session
 of its own and swaps to SLVT on the paths within 2 ps of a miss, in a
-second session that reads that extraction. It changes no wire, and it
+second session that reads that extraction. Its swaps go straight to the
+database, so it changes no wire, and it
 stops the stage if a net loses its wire or if the swaps break hold, since
 no hold buffer can be added there. The extraction must not share a
 session with a database write: it puts every wire into its own order, and

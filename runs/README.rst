@@ -571,6 +571,24 @@ the routed layout.
      - (not judged)
      - 2 open nets, 15,453 M2 minimum-area and thousands of spacing markers from the trim's database
      - 20,300 die
+   * - carrier-eco-8
+     - partition
+     - timing ECO on carrier-route-6 with threshold swaps made in the database and resizing only on a miss; stopped twice, the second time after 7 reroute iterations
+     - +10.0 before the reroute (flow's reading)
+     - 0 before the reroute
+     - +6.6 (fast) before the reroute, 1 hold buffer
+     - (not judged)
+     - 634 router markers left with 13 nets to route, 543 of them M1 and M2 spacing found on the loaded layout
+     - 6 cells changed
+   * - carrier-eco-9
+     - partition
+     - as carrier-eco-8 with the nets of the loaded layout's 783 router markers cleared before the reroute; stopped after 6 iterations
+     - +10.0 before the reroute (flow's reading)
+     - 0 before the reroute
+     - +6.6 (fast) before the reroute
+     - (not judged)
+     - 3,065 router markers after iteration 5, not converging
+     - 311 nets cleared in the hub
    * - top-grt-20
      - top
      - synthesis to global route on the views of the routed partition (carrier-route-6); partitions balanced against the registers and slew, setup and hold repaired at global route
@@ -589,3 +607,21 @@ the routed layout.
      - 0 at global route
      - 19,550 router violations after iteration 0 (4,741 shorts), 6,483 at 90% of iteration 1
      - 203,485 die
+   * - top-grt-21
+     - top
+     - synthesis to global route on views of carrier-eco-7 (a broken layout); strip clock gates at SLVT, setup repair kept off the clock trees, crossing hold repaired with the fast views alone
+     - -22.0 at global route after repair; func one corner a session -21.8 (encoder links into partitions, from the broken views)
+     - -21.8 one corner a session
+     - met at SS and FF in func one corner a session (3,486 and 221 hold buffers); shift and capture -8.8 (FF) on OpenSTA's reading of gated registers
+     - (not routed)
+     - no overflow; one clk leaf at 61.6 ps (TT)
+     - (unchanged outline)
+   * - top-route-4
+     - top
+     - detailed route of top-grt-20 at seven threads, not ended in the session
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - 19,550 violations after iteration 0, 72 after iteration 6, 55 after iteration 7, all in two spots at the mid channel's height
+     - (unchanged outline)

@@ -111,18 +111,6 @@ set route_markers [read_markers $::env(RESULTS_DIR)/5_route_drc.rpt]
 clear_marker_nets $route_markers
 trim_supply_stacks $route_markers
 
-# Read the loaded layout's own markers with one pass of the router, and
-# clear their nets too. The router finds about 500 M1 and M2 spacing
-# markers in the read side's clock gate hub of the unchanged layout, which
-# its repair passes do not clear unless their nets are routed again: with
-# only the ECO's 13 nets open, 634 markers were left after seven
-# iterations (run carrier-eco-8, stopped).
-set first_pass $::env(REPORTS_DIR)/eco_route_first_drc.rpt
-detailed_route -output_drc $first_pass -droute_end_iter 0 -verbose 1
-set first_markers [read_markers $first_pass]
-puts "eco_wiring: [llength $first_markers] markers on the loaded layout"
-clear_marker_nets $first_markers
-
 # Route the open nets for eleven iterations, so that the route always ends
 # with a layout. Routing in rounds, with every net of a marker cleared after
 # each round, converged no faster (carrier-eco-3: 4,283 markers after four
