@@ -589,6 +589,15 @@ the routed layout.
      - (not judged)
      - 3,065 router markers after iteration 5, not converging
      - 311 nets cleared in the hub
+   * - carrier-eco-10
+     - partition
+     - the ECO of carrier-eco-7 (kit's repair for the swaps, resizing within the margin, reroute of every cleared net) with the trim extracting in a session of its own; GDS and sign-off (SIGNOFF FAIL on one setup endpoint and one routing marker)
+     - -7.1 (SS) in sign-off, enc_in_tvalid to in_entry_data[1][35]; outputs +4.8
+     - 1 register input misses at SS
+     - +6.8 (FF) in sign-off, met in every mode
+     - 0
+     - LVS and DRC clean; 1 V3 cut-spacing marker in sign-off's routing check
+     - 20,300 die
    * - top-grt-20
      - top
      - synthesis to global route on the views of the routed partition (carrier-route-6); partitions balanced against the registers and slew, setup and hold repaired at global route
@@ -623,5 +632,5 @@ the routed layout.
      - (not read)
      - (not read)
      - (not read)
-     - 19,550 violations after iteration 0, 72 after iteration 6, 55 after iteration 7, all in two spots at the mid channel's height
+     - 19,550 violations after iteration 0, 72 after iteration 6, 9 after iteration 21, the iterations from 7 on one thread; markers in two spots at the mid channel's height
      - (unchanged outline)

@@ -24,3 +24,20 @@ cleared, spread over the partition with the cells that it swapped.
 
 The ECO went back to the kit's repair for its swaps (run carrier-eco-10),
 and keeps the trim after the reroute, whose swaps go to the database.
+
+What the loaded layout's markers are
+------------------------------------
+
+One pass of the router (iteration 0, four threads) on the unchanged
+layout of carrier-route-6, fillers in place and no net open, reported 533
+markers: 312 M1 and 218 M2 spacing, one M3 and one M4 spacing, and the
+VDD short that sign-off had found. 146 of the spacing markers name VDD or
+VSS, and most of the rest the root nets of the read side's gated clocks
+(``clknet_0_u_ilv_rd/g_queue[9].staged_clk`` 17 times, and the other
+queues' 14 to 17), which carry the tree's non-default rule of double
+spacing. They lie in x = 70 to 110 um, y = 10 to 30 um, the hub.
+Sign-off's routing check found only the short on this layout, so these
+markers come from the router's reading of the non-default rule on the
+loaded layout, not from the layout's rules. Taking the rule off those
+nets before the ECO's reroute (``setNonDefaultRule NULL``) has not been
+tried.

@@ -37,12 +37,17 @@ was not run.
    * - 7 (guides tiles)
      - 55
      - 59.3, on one thread
+   * - 8 to 21 (guides and stubborn tiles)
+     - 55, 15, 15, 12, 12, 11 (six times), 10, 10, 9
+     - about 120 for the fourteen
 
 Iterations 0 to 6 took 1 hour 50 minutes, against 68 minutes for
 iteration 0 alone at four threads in run top-route-3, which was stopped
 in its second iteration as not converging; it was converging. From
 iteration 7 the router works along the guides on one thread, and each
-such iteration took about an hour. The peak memory was 18.9 GB.
+such iteration took about an hour at first and minutes later on; the
+count stayed between 9 and 11 from iteration 13 to 21. The peak memory
+was 18.9 GB.
 
 The router's report after iteration 5 (133 markers) places every marker
 in two spots on the mid channel's height (y = 160 to 180 um): 78 at the
