@@ -618,11 +618,17 @@ bench covers them at one.
        to 70 to 84%, along the north edge's port flops and buffers and in
        the read side's clock gate hub, so the ECO's cells need free sites
        there. The ECO now swaps thresholds on the extracted parasitics and
-       adds no cell where swaps suffice, and its reroute of 7 nets ended
-       with no violation that sign-off sees (run carrier-eco-6).
+       adds no cell where swaps suffice, and its reroute ended with no
+       violation that sign-off sees (run carrier-eco-6). The kit's repair
+       clears the wires of every net whose cell it swaps, so that reroute
+       was of several hundred nets, not 7. Kept wires leave the router
+       with about 500 markers around the clock roots' non-default rule on
+       the loaded layout, which it does not clear (runs carrier-eco-8 and
+       carrier-eco-9).
      - a partition ECO whose reroute ends with no violation
-     - fixed for an ECO that adds no cell (run carrier-eco-6); open for
-       one that adds cells
+     - open: one V3 cut-spacing marker after the ECO that adds one cell
+       (run carrier-eco-10), none after the one that adds none (run
+       carrier-eco-6)
    * - R36
      - Read alone, the interface specification left outcomes that a
        checker needs open or in conflict: whether a gap near
