@@ -624,11 +624,17 @@ bench covers them at one.
        was of several hundred nets, not 7. Kept wires leave the router
        with about 500 markers around the clock roots' non-default rule on
        the loaded layout, which it does not clear (runs carrier-eco-8 and
-       carrier-eco-9).
+       carrier-eco-9). The ECO now swaps in the database, in a session of
+       its own before the kit's repair, and takes the clock rule off before
+       its route, so that only the changed cells' nets are routed again (18
+       in run carrier-eco-11).
      - a partition ECO whose reroute ends with no violation
-     - open: one V3 cut-spacing marker after the ECO that adds one cell
-       (run carrier-eco-10), none after the one that adds none (run
-       carrier-eco-6)
+     - fixed for sign-off: sign-off's routing, LVS and DRC checks pass
+       after the ECO (run carrier-eco-11, SIGNOFF PASS). Open as a
+       weakness: the router's own report of that reroute ends with 53
+       markers (on the sized-up buffer's output net along one M3 column,
+       among the north edge's port flops and at the hub's clock roots),
+       which no check of the project judges
    * - R36
      - Read alone, the interface specification left outcomes that a
        checker needs open or in conflict: whether a gap near

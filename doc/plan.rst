@@ -1243,26 +1243,36 @@ repairs from the routed extraction, whose hold reading equalled sign-off's
 (run carrier-route-4), so its 4 ps margin covers only the estimates of the
 nets that it adds, and with no cell added it repairs violations only.
 
-The ECO swaps thresholds first with the kit's repair, and resizes where
-the swaps leave a path inside its 10 ps setup margin. It repairs hold
-with a 4 ps margin only when it has added a cell, and runs the
-incremental global route only then. The kit's repair makes its swaps
-through the global router's incremental mode, which clears the wire of
-every net that it marks, so the reroute routes the nets of every tried
-cell again, several hundred of them (on carrier-route-6, 107 swaps
-cleared 211 nets). That reroute converges: 1 marker in run carrier-eco-6
-and 6 in carrier-eco-7. Two runs that kept those wires, by swapping in
-the database, did not: the router finds about 500 M1 and M2 spacing
-markers in the read side's clock gate hub of the loaded layout, and it
-left 634 markers after seven iterations with 13 nets to route (run
-carrier-eco-8) and 3,065 after six with the 311 nets of those markers
-cleared (run carrier-eco-9). The reroute takes out a supply via stack
-(M3 and M4 pads and the vias from M2 to M5 at one rail crossing) where a
-marker puts a signal wire against it. Each rail keeps its stacks on the
-straps 2.7 um to either side, and sign-off's grid and IR checks judge
-the result (three stacks, IR drop 0.263% and 0.183%, run carrier-eco-6).
-The reroute moves port nets (120 in carrier-eco-6, one of them for
-9.5 ps), which the setup margin and the trim below must cover.
+The ECO swaps every cell on the paths within its 10 ps setup margin to
+SLVT straight in the database (``swapMaster``), which keeps every pin and
+wire, since the kit's three flavors differ only in their implant layer,
+and saves the swaps before a second session runs the kit's repair, which
+resizes and buffers only where the swaps leave a miss and repairs hold,
+with a 4 ps margin only when it has added a cell. The two sessions are
+needed because the kit's repair clears the wire of every net that the
+global router's incremental mode has marked, swapped nets included: in
+one session 995 nets lost their wires to a repair of three endpoints (run
+carrier-eco-8). With the kit's repair making the swaps, the reroute had
+several hundred nets to route again and moved the path from
+``enc_in_tvalid`` by 19 ps, to a 7.1 ps miss (run carrier-eco-10).
+
+The rewiring step clears the nets of the new or changed cells and of the
+partition route's markers, takes out a supply via stack (M3 and M4 pads
+and the vias from M2 to M5 at one rail crossing) where a marker puts a
+signal wire against it, and takes the clock rule (double spacing) off the
+nets that carry it before it routes. The rule's wires keep their spacing
+as routed; with the rule on, the router reads about 500 M1 and M2 spacing
+markers between the read side's gated clock roots and the rails of the
+loaded layout, which sign-off does not flag and which never cleared (634
+markers after seven iterations in run carrier-eco-8; on one layout and
+set of nets 337 markers after the first iteration with the rule and 59
+without it, run carrier-fix-1). The router can stop on a pin that has no
+access point left (DRT-1231); the nets of that cell are then cleared and
+the route starts again. In run carrier-eco-11 the reroute had 18 nets to
+route and its report ended with 53 markers, which sign-off's routing, LVS
+and DRC checks pass. Each rail keeps its stacks on the straps 2.7 um to
+either side, and sign-off's grid and IR checks judge the result (IR drop
+0.263% and 0.183%, run carrier-eco-11).
 
 After the reroute, a last step extracts the rewired layout in a session
 of its own and swaps to SLVT on the paths within 2 ps of a miss, in a

@@ -130,7 +130,9 @@ flow_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_BUILD)/$(1) \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(FLOW_PLATFORM)/lists/dont_use.txt)"
 
-# LEVEL-STAGE runs one stage after the one before it
+# LEVEL-STAGE runs one stage after the one before it, with the steps of
+# flow_before_LEVEL_STAGE and flow_after_LEVEL_STAGE, where set, in sessions
+# of their own before and after its own
 define flow_stage
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(FLOW_BUILD)/$(1)/stamps/$(2).done
@@ -143,6 +145,7 @@ $(FLOW_BUILD)/$(1)/stamps/$(2).sum: flow-force $(FLOW_PLATFORM)/config.mk \
 $(FLOW_BUILD)/$(1)/stamps/$(2).done: $(FLOW_BUILD)/$(1)/stamps/$(2).sum
 	@echo "$(1)-$(2): running"
 	@date +%s > $$(@D)/$(2).start
+	$(if $(flow_before_$(1)_$(2)),$$(call flow_orfs,$(1)) $(flow_before_$(1)_$(2)))
 	$$(call flow_orfs,$(1)) $(or $(flow_steps_$(1)_$(2)),$(flow_steps_$(2)))
 	$(if $(flow_after_$(1)_$(2)),$$(call flow_orfs,$(1)) $(flow_after_$(1)_$(2)))
 	@echo "$(1)-$(2): done in $$$$(( $$$$(date +%s) - $$$$(cat $$(@D)/$(2).start) )) s"
@@ -172,7 +175,9 @@ $(FLOW_BUILD)/carrier/stamps/eco.done: $(FLOW_BUILD)/carrier/stamps/eco.sum
 	cp $(addprefix $(call flow_results,carrier)/,6_final.odb 6_final.sdc 6_final.spef 5_route.sdc) \
 	  $(call flow_reports,carrier)/5_route_drc.rpt $(CARRIER_ECO_RESULTS)/
 	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco.tcl RUN_LOG_NAME_STEM=6_eco_swap ECO_STEP=swap
+	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_STEP=repair
 	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco_wiring.tcl RUN_LOG_NAME_STEM=6_eco_wiring
 	$(call flow_orfs,carrier) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \

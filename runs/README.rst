@@ -598,6 +598,24 @@ the routed layout.
      - 0
      - LVS and DRC clean; 1 V3 cut-spacing marker in sign-off's routing check
      - 20,300 die
+   * - carrier-fix-1
+     - partition
+     - trial fix step on the trimmed layout of carrier-eco-10 (a stray buffer moved, its nets and one marker's nets routed again); not converged, not kept
+     - -9.5 (flow's reading, before the step)
+     - (not judged)
+     - +6.8 (flow's reading, before the step)
+     - 0
+     - 26 and 31 router markers left after ten iterations; 337 after iteration 0 with the clock rule kept, 59 without it
+     - (unchanged outline)
+   * - carrier-eco-11
+     - partition
+     - ECO with threshold swaps in the database in a session of their own, the kit's repair after them, and the clock rule taken off for the reroute (18 nets); GDS and sign-off, SIGNOFF PASS
+     - +4.2 (SS) in sign-off, cfg_rdata[26] output; met in every mode and corner
+     - 0
+     - +6.6 (FF) in sign-off, met in every mode
+     - 0
+     - sign-off's routing, LVS and DRC checks pass; 53 markers in the router's own report
+     - 20,300 die
    * - top-grt-20
      - top
      - synthesis to global route on the views of the routed partition (carrier-route-6); partitions balanced against the registers and slew, setup and hold repaired at global route

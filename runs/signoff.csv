@@ -1,18 +1,18 @@
 name,figure,value
 dlfb_carrier,bench_cycles,45461
 dlfb_carrier,bench_lane_symbols_per_kcycle,1000
-dlfb_carrier,cell_area_um2,5247.24
+dlfb_carrier,cell_area_um2,5247.44
 dlfb_carrier,core_area_um2,19685.1
 dlfb_carrier,die_area_um2,20300.3
 dlfb_carrier,excepted_endpoints,8
 dlfb_carrier,exceptions,5
-dlfb_carrier,hold_slack_ns,0.006785
+dlfb_carrier,hold_slack_ns,0.006625
 dlfb_carrier,period_ns,1
-dlfb_carrier,power_mw,56.0306
-dlfb_carrier,setup_slack_ns,-0.007132
+dlfb_carrier,power_mw,56.0308
+dlfb_carrier,setup_slack_ns,0.004163
 dlfb_carrier,synth_cells,28788
 dlfb_carrier,timed_endpoints,43561
-dlfb_carrier,wire_length_um,300654
+dlfb_carrier,wire_length_um,300584
 dlfb_top,bench_cycles,25211
 dlfb_top,bench_lane_symbols_per_kcycle,1000
 dlfb_top,cell_area_um2,4673.04

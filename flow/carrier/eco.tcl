@@ -1,7 +1,12 @@
 # Partition timing ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+set step $::env(ECO_STEP)
+if {$step eq "swap"} {
+  load_design 6_final.odb 6_final.sdc
+} else {
+  load_design 6_eco_swapped.odb 6_eco_swapped.sdc
+}
 
 # Time the routed layout from its extraction. The kit has one set of
 # extraction rules, so both corners read the same parasitics.
@@ -48,51 +53,68 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Open the routed layout for repair. Every net keeps its extracted
-# parasitics while the repair only swaps thresholds. No placed cell is
-# moved, so that no wire that meets timing is rerouted.
+# Open the routed layout for repair. No placed cell is moved, so that no
+# wire that meets timing is rerouted.
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PROJECT_ROOT)/flow/carrier/vt_swap.tcl
+set wired [wired_nets]
 
-# Swap the registers at the ends of port paths within the margin to the
-# fastest threshold. In run carrier-route-5 repair's swaps left the
-# port registers as they were, though a register's clock-to-output or setup
-# time was most of what the port budget missed by. The swap keeps every wire.
-set swapped 0
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $::env(CARRIER_SETUP_MARGIN)] {
-  set start [get_property $path startpoint]
-  set end [get_property $path endpoint]
-  if {![get_property $start is_port] && ![get_property $end is_port]} continue
-  foreach pin [list $start $end] {
-    if {[get_property $pin is_port]} continue
-    set register [get_cells -of_objects $pin]
-    set master [get_property $register ref_name]
-    if {[regexp {^(SDF\w+)_(L|R)$} $master -> base]} {
-      replace_cell $register ${base}_SL
-      incr swapped
+if {$step eq "swap"} {
+
+  # Swap the registers at the ends of port paths within the margin to the
+  # fastest threshold. In run carrier-route-5 repair's swaps left the
+  # port registers as they were, though a register's clock-to-output or setup
+  # time was most of what the port budget missed by. The swap keeps every wire.
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(CARRIER_SETUP_MARGIN)] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if {![get_property $start is_port] && ![get_property $end is_port]} continue
+    foreach pin [list $start $end] {
+      if {[get_property $pin is_port]} continue
+      set register [get_cells -of_objects $pin]
+      set master [get_property $register ref_name]
+      if {[regexp {^(SDF\w+)_(L|R)$} $master -> base]} {
+        replace_cell $register ${base}_SL
+        incr swapped
+      }
     }
   }
+  puts "eco: $swapped port registers swapped to the fastest threshold"
+  report_worst_slack -max
+
+  # Repair setup with threshold swaps first, which keep every wire. The
+  # kit's repair would make them through the global router's incremental
+  # mode and clear the wire of every net that it tried: its reroute in run
+  # carrier-eco-10 moved the path from enc_in_tvalid by 19 ps, to a 7.1 ps
+  # miss at SS, and left a V3 cut-spacing marker.
+  swap_to_fastest $::env(CARRIER_SETUP_MARGIN) 10
+  report_worst_slack -max
+
+  # Save the swaps and go on in a new session. The global router marks the
+  # nets of every swapped cell, and the kit's repair below clears the wires
+  # of all marked nets: in the same session 995 nets lost their wires to a
+  # repair of three endpoints (run carrier-eco-8, stopped).
+  foreach name $wired {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      error "eco: the net $name lost its wire in the swaps"
+    }
+  }
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_swapped.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_eco_swapped.sdc
+  exit
 }
-puts "eco: $swapped port registers swapped to the fastest threshold"
-report_worst_slack -max
 
-# Repair setup with threshold swaps first, which keep every wire
-# Pin swaps are left out, because they would move a net to another pin
-# of an unchanged footprint, whose wires the reroute below keeps.
-repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 \
-  -sequence vt_swap -skip_pin_swap -verbose
-report_worst_slack -max
-
-# Resize and buffer only where swaps fall short of the margin, with
-# placement estimates for the new and changed nets
-# The margin holds for the reroute too: in run carrier-eco-6 an output that
-# the swaps left 4.6 ps inside it lost 9.5 ps when the router moved its
-# nets. Buffer removal is left out: on the routed partition (run
-# carrier-route-4) its slew estimate crashed the repair (signal 11 in
-# stitchTrees).
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(CARRIER_SETUP_MARGIN)} {
+# Resize and buffer only where swaps leave a miss, with placement
+# estimates for the new and changed nets. The kit's repair clears the wires
+# of every net that it tries, so it runs only when it must; the trim after
+# the reroute takes what the reroute costs. Buffer removal is left out: on
+# the routed partition (run carrier-route-4) its slew estimate crashed the
+# repair (signal 11 in stitchTrees).
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   est::set_parasitics_src placement
   repair_timing -setup -setup_margin $::env(CARRIER_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
@@ -167,6 +189,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $changed cells new or changed, [dict size $touched] nets to route again"
+set cleared 0
+foreach name $wired {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL" && ![dict exists $touched $name]} {
+    incr cleared
+  }
+}
+puts "eco: $cleared more nets lost their wires in the repairs"
 
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

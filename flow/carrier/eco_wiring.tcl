@@ -111,6 +111,26 @@ set route_markers [read_markers $::env(RESULTS_DIR)/5_route_drc.rpt]
 clear_marker_nets $route_markers
 trim_supply_stacks $route_markers
 
+# Take the clock rule off the nets that carry it before the route. Their
+# wires keep the rule's spacing as routed, but the router, checking the
+# loaded layout, marks about 500 M1 and M2 spacing markers between the read
+# side's gated clock roots and the rails, which sign-off does not flag and
+# which the router's repair passes never clear: with only the ECO's 13
+# nets open, 634 markers were left after seven iterations, 543 of them M1
+# and M2 spacing (run carrier-eco-8, stopped). Routing four cleared nets
+# on the layout of carrier-eco-10, the first iteration left 337 markers
+# with the rule kept (279 M1 and M2 spacing) and 59 without it (2), run
+# carrier-fix-1. The nets that the ECO clears are signal nets or leaf
+# clock nets, which the rule does not cover.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "eco_wiring: clock rule taken off $ruled nets"
+
 # Route the open nets for eleven iterations, so that the route always ends
 # with a layout. Routing in rounds, with every net of a marker cleared after
 # each round, converged no faster (carrier-eco-3: 4,283 markers after four

@@ -10,11 +10,13 @@ carrier, with one mapper lane (`LANES` = 1). It is built for ASAP7 at 1.0 GHz
 at the slow corner, as eight copies of one hardened carrier partition
 (`dlfb_carrier`, eight SRAMs each) under a top of shared logic (`dlfb_top`).
 
-![Carrier partition at one lane, routed, filled and after its timing ECO, run carrier-eco-10](runs/images/carrier-eco-10.png)
+![Carrier partition at one lane, routed, filled and after its timing ECO, signed off, run carrier-eco-11](runs/images/carrier-eco-11.png)
 
 ![Top, routed and filled, run top-route-2](runs/images/top-route-2.png)
 
-The design is not signed off. The RTL is frozen at commit d82a46c, with
+The partition `dlfb_carrier` is signed off: `signoff` gives SIGNOFF PASS on
+its layout after the timing ECO (run carrier-eco-11). The top is not
+signed off, so the design is not. The RTL is frozen at commit d82a46c, with
 one mapper lane per carrier and partitions of 126.576 x 160.380 um. The
 first freeze (commit bd6e565, two lanes, a 553.392 x 368.820 um die and
 partitions of 128.304 x 162.540 um) is the outline ceiling. At two lanes
@@ -73,7 +75,13 @@ so the ECO's reroute routes several hundred nets again and moved that
 input path by 19 ps; an ECO that kept those wires (runs carrier-eco-8 and
 carrier-eco-9) did not converge, because the router reads about 500
 spacing markers around the clock roots' non-default rule on the loaded
-layout. Spreading the edge
+layout. The ECO now swaps thresholds in the database, in a session of
+its own before the kit's repair, and takes that rule off for its route,
+which then routes 18 nets again: its sign-off (run carrier-eco-11) passes
+all 28 checks, SIGNOFF PASS, with setup +4.2 ps at SS (`cfg_rdata[26]`),
+hold +6.6 ps at FF, IR drop 0.263% and clock slew 40.0 ps at TT, though
+the router's own report of that route ends with 53 markers that sign-off's
+routing, LVS and DRC checks do not flag. Spreading the edge
 flops and padding the placement did not empty those bins (run
 carrier-grt-8). The top has been floorplanned, placed, clocked and
 globally routed on views written from the routed partition of run
@@ -108,9 +116,9 @@ parasitics. Each names the run in `runs/` that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition in sign-off: setup WNS -7.1 ps at SS (one register input, `enc_in_tvalid` to `in_entry_data[1][35]`; outputs +4.8 ps) | carrier-eco-10 |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition in sign-off: setup WNS +4.2 ps at SS (`cfg_rdata[26]` output), met in every mode and corner, SIGNOFF PASS | carrier-eco-11 |
 | | | top in sign-off on the partition's views: setup WNS -318.0 ps at SS, -141.7 ps at TT, -51.4 ps at FF (functional mode); flat through the routed partition -566.7 ps at SS (make flat-timing) | top-route-2 |
-| hold | 8 ps uncertainty | partition in sign-off: +6.8 ps at FF, met in every mode | carrier-eco-10 |
+| hold | 8 ps uncertainty | partition in sign-off: +6.6 ps at FF, met in every mode | carrier-eco-11 |
 | | | top in sign-off: -418.6 ps at SS and -304.5 ps at FF in the functional mode, -882.2 ps at SS in shift and capture | top-route-2 |
 | sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 at one lane, 1 GBd per carrier | bench-4 |
 | bench runs on the RTL | all pass | 9 of 9 | bench-4 |
@@ -121,19 +129,19 @@ parasitics. Each names the run in `runs/` that made it.
 | partition utilization | 52% | one lane: 51.8% at floorplan, 52% at placement, 55.1% in the finished layout | carrier-place-3, carrier-route-5 |
 | outline | at most 20,855 um2 per partition, top at most 204,103 um2 at 1.485 to 1.515 | partition 126.576 x 160.380 um (20,300 um2) at the second freeze; top 552.528 x 368.280 um (203,485 um2, 1.500) on the one-lane views | carrier-place-3, top-grt-6 |
 | channels | at most 12 um | 9.9 um between columns, 10.3 um mid channel, 5.2 and 4.9 um margins | make channels on the placed top of the frozen RTL |
-| SLVT share at each level | at most 25% | partition 19.6% after the timing ECO at one lane (make slvt-share-carrier SLVT_CARRIER_STAGE=eco), top 7.1% in the finished layout (make slvt-share) | carrier-eco-10, top-route-2 |
+| SLVT share at each level | at most 25% | partition 20.1% after the timing ECO at one lane (make slvt-share-carrier SLVT_CARRIER_STAGE=eco), top 7.1% in the finished layout (make slvt-share) | carrier-eco-11, top-route-2 |
 | frame strobe to every mapper | within four core cycles | four register stages on every carrier (make strobe-latency) | synthesized netlists |
 | global route overflow | none before detailed routing | partition 0 at two lanes; one lane with the paired array 0, then 12 after repair, and 0 after repair since carrier-grt-3 (0 in carrier-route-5); top 1,714, 518 on the floorplan from the track budget, 218 on the one-lane views, 108 with the stage spines, 0 on the views of the routed partition | carrier-route-4, carrier-grt-2, carrier-grt-4, top-route-2, top-grt-4, top-grt-7, top-grt-14, top-grt-19 |
-| detailed route | no violation | partition at one lane: after the timing ECO LVS and DRC pass and sign-off's routing check finds one V3 cut-spacing marker (carrier-eco-10; 0 in carrier-eco-6); its route left 5 router violations in the read side's clock gate hub, one an LVS short to VDD; two lanes: 60 router violations, 5 LVS shorts and 2 DRC markers | carrier-eco-10, carrier-eco-6, carrier-route-6, carrier-route-4 |
+| detailed route | no violation | partition at one lane: after the timing ECO sign-off's routing, LVS and DRC checks pass (carrier-eco-11; one V3 cut-spacing marker in carrier-eco-10), while the router's own report of the ECO's route lists 53 markers; the partition's route left 5 router violations in the read side's clock gate hub, one an LVS short to VDD; two lanes: 60 router violations, 5 LVS shorts and 2 DRC markers | carrier-eco-10, carrier-eco-6, carrier-route-6, carrier-route-4 |
 | | | top 4,334 router violations, 283 LVS shorts and 1,323 DRC markers in sign-off, after three iterations; 9 router violations after twenty-two iterations on the views of carrier-route-6, not ended | top-route-2, top-route-4 |
 | setup uncertainty, hold | 3% of each period, 8 ps | in the SDC of both levels | early sign-off |
 | port budgets | as the specification lists | in the SDC, `signoff --early` passes on the placed partition | make early-carrier |
-| static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | in sign-off: partition 0.263% (VDD), 0.183% (VSS) at one lane after the ECO (0.500% and 0.442% at two lanes); top 6.757% (VDD), 6.562% (VSS). Estimates of the new grids, not signed off: partition 0.22% to 0.37%, top 2.01% (VDD), 2.34% (VSS) | carrier-eco-10, carrier-route-4, top-route-2, carrier-grt-1, top-grt-4 |
+| static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | in sign-off: partition 0.263% (VDD), 0.183% (VSS) at one lane after the ECO (carrier-eco-11) (0.500% and 0.442% at two lanes); top 6.757% (VDD), 6.562% (VSS). Estimates of the new grids, not signed off: partition 0.22% to 0.37%, top 2.01% (VDD), 2.34% (VSS) | carrier-eco-10, carrier-route-4, top-route-2, carrier-grt-1, top-grt-4 |
 | capacitance against OpenRCX | within 5% overall, R and C within 10% per layer | partition, on the run that the table is fitted on: per layer 0.0%, placement 0.0%, global route +13.6% (make rc-correlation) | carrier-route-4, rc-correlation-1 |
 | | | top with the same table: placement -11.8%, global route -4.0%, M5 capacitance -28.3% (make rc-correlation-top) | top-route-2, rc-correlation-1 |
 | post-CTS and post-global-route slack | within 25 ps of sign-off's | partition at one lane 2.0 ps optimistic after the tree, 3.3 ps after global route; top +292.9 ps after the tree, +3.1 ps after global route (make slack-correlation); on the one-lane views the top's two stages are 17.4 ps apart | carrier-route-5, top-route-2, top-grt-14 |
 | scan shift through every chain | both levels | partition's eight chains at placement and routed; the top's ten chains through the eight partitions' routed netlist in the finished top (make scan-sim-top) | carrier-route-4, top-route-2 |
-| power | none in the specification | partition 56.0 mW at one lane (57.8 mW at two), top 473.0 mW with its eight partitions, on the bench's workload at TT | carrier-eco-10, carrier-route-4, top-route-2 |
+| power | none in the specification | partition 56.0 mW at one lane (57.8 mW at two), top 473.0 mW with its eight partitions, on the bench's workload at TT | carrier-eco-11, carrier-route-4, top-route-2 |
 
 ## Using the repository
 
