@@ -10,8 +10,9 @@ R10 to R15 came from a second pass over the plan, L1 to L5 from the first
 full layout, R16 to R22 from a review of the plan as changed after
 it, R24 to R32 from a review of the one-lane plan against runs
 carrier-grt-3, carrier-grt-4, top-grt-6 and top-grt-7, R33 to R35 from
-the first routed one-lane partition, and R36 from a reading of the
-interface specification alone against the RTL. The bench runs are those of the top-level testbench, named by
+the first routed one-lane partition, R36 from a reading of the
+interface specification alone against the RTL, and R37 from the top's
+detailed routes. The bench runs are those of the top-level testbench, named by
 their ``+test`` argument. The status of each row follows the runs. The block
 has one mapper lane (``LANES`` = 1), so rows found at two lanes say how the
 bench covers them at one.
@@ -660,6 +661,33 @@ bench covers them at one.
        decision and reads the counters only when the carriers are quiet.
      - open: the pad cycle and the counter windows are not checked to the
        cycle
+   * - R37
+     - The top's channels carry an M5 strap pair every 5.4 um, each joined
+       to every rail by a via stack from M2 to M5 and to the M8 pair that
+       runs along the mid channel by stacks from M5 to M8. A signal that
+       crosses a pair on M4 or M6 must pass between the stacks' pads, and
+       where many cross at once the detailed route cannot clear its last
+       markers: 39 after seven iterations, 37 of them at two pairs on the
+       mid channel's height, the west margin's pair at x = 3.4 um, where
+       the west ports' nets enter, and the pair at x = 322 um just inside
+       the third stage fence, and 2 in the strip (run top-route-5); in run top-route-4 the count
+       stayed between 9 and 11 from the fourteenth to the twenty-second
+       iteration, at the same pair at x = 322 um, each iteration on one
+       thread.
+     - serious
+     - At the cause: keep the stage fences' edges and the west ports'
+       entry clear of a strap pair, or join the channel rails to fewer
+       pairs, and judge it by the detailed route's markers. A repair after
+       the route, as the partition's ECO does it (take out the stack that a
+       marker's signal wire meets, clear and route the markers' nets
+       again), did not work on the top (run top-repair-1).
+     - sign-off's routing, LVS, DRC, grid and IR checks on the routed top
+     - open: the trial repair took out 18 stacks and cleared 41 nets; its
+       router stopped at a pin without access (DRT-1231), whose cell's
+       nets, a scan-enable tree net among them, were cleared too, and it
+       ended with 425 markers after ten iterations (946 after the first,
+       31 minutes each for the first two on the whole top), against the
+       39 it started from
 
 Every row that a bench run covers also rests on the function checks of the
 RTL as frozen at one lane. The nine runs together reach 99.84% of its lines

@@ -600,7 +600,13 @@ partition is 1.7 um narrower and 2.2 um lower than the two-lane one, and
 the outline gives the height to the strip, which at 30.8 um runs its
 busiest cut at 75% of its tracks, within the budget's 80%. The via arrays
 at the 2.7 um strap pitch leave 1,613 free M7 tracks over a partition, and
-the south row's links use 39% of them. The south margin cannot turn the
+the south row's links use 39% of them. Each array has at most eight rows
+of cuts, so that its M6 pads stay within the kit's maximum M6 width of
+0.64 um: an array the width of the 0.96 um M8 strap gave pads 0.912 um
+tall and 1,891 M6.W.2 markers on 415 of the die's 2,072 windows in the
+sign-off of run top-route-5; with eight rows the tallest M6 supply shape
+of the floorplan is 0.600 um (floorplan of the netlist of run top-grt-22,
+its drop not yet measured). The south margin cannot turn the
 carrier groups, so they turn on M6 over the south-row partitions, as
 planned above. The upright channels carry little, and take their width
 (11.7 um) from the 3:2 outline.

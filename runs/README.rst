@@ -652,3 +652,21 @@ the routed layout.
      - (not read)
      - 19,550 violations after iteration 0, 72 after iteration 6, 9 after iteration 21, the iterations from 7 on one thread; markers in two spots at the mid channel's height
      - (unchanged outline)
+   * - top-route-5
+     - top
+     - detailed route of top-grt-21 at seven threads, stopped after iteration 6 by choice, finished with the layout of carrier-eco-10; trial sign-off (not recorded), SIGNOFF FAIL
+     - -133.0 (SS) in sign-off, u_pkt_in/carrier_data[37] into u_carrier7; -6.2 (TT)
+     - 121 endpoints miss at SS, 4,938 ps in all
+     - -12.7 (FF) in sign-off, 85 endpoints; met at SS and TT
+     - 0 at global route
+     - 39 router markers, 37 at two strap pairs on the mid channel's height; 39 sign-off routing markers, 13 LVS shorts, 1,891 M6.W.2 and 18 other DRC markers on 415 of 2,072 windows; IR 1.29% and 1.45%
+     - 203,485 die
+   * - top-repair-1
+     - top
+     - trial route repair of top-route-5 (18 via stacks taken out, 41 nets cleared, ten router iterations); not converged, not kept
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - 946 markers after iteration 0, 425 after ten, against the 39 it started from
+     - (unchanged outline)

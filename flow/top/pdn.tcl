@@ -82,6 +82,10 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 2 -
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Reach each partition's M5 straps from M8 at every crossing with a via
-# array the width of the M8 strap
+# array of at most eight rows. An array the width of the 0.96 um M8 strap
+# gave every M6 pad that height, over the kit's maximum M6 width of
+# 0.64 um (1,891 M6.W.2 markers on 415 of the die's 2,072 windows in the
+# sign-off of run top-route-5); eight rows at the 0.078 um pitch span
+# 0.578 um.
 define_pdn_grid -name partition -macro -cells dlfb_carrier -voltage_domains CORE
-add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8

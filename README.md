@@ -106,7 +106,17 @@ of a broken partition layout, not routed). A trial
 detailed route of top-grt-20 at seven threads went from 19,550
 violations to 72 in seven iterations and to 9 after twenty-two, the
 later ones on one thread in two spots of the mid channel, and had not ended when the
-session closed (run top-route-4).
+session closed (run top-route-4). A detailed route of top-grt-21 stopped by choice after iteration 6
+(1 h 32 min at seven threads) left 39 markers, 37 of them at two M5 strap
+pairs on the mid channel's height (design review R37), and a trial
+sign-off of that layout, finished with the partition of carrier-eco-10,
+passes IR (1.29% and 1.45%), the grid, power and 17 other checks, and
+fails setup by 133 ps at SS on the packet links, hold by 12.7 ps at FF,
+clk port skew (59.4 ps on 2 registers), slew on the north row's group
+nets (730 ps), routing, LVS (13 shorts) and DRC at those two pairs and at
+the via arrays to the partitions' straps, whose M6 pads were too tall;
+the arrays are now limited to eight rows (run top-route-5). Repairing the
+route as the partition's ECO does left 425 markers (run top-repair-1).
 The open items are in `signoff/pending`.
 
 ## Targets and results
@@ -117,9 +127,9 @@ parasitics. Each names the run in `runs/` that made it.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition in sign-off: setup WNS +4.2 ps at SS (`cfg_rdata[26]` output), met in every mode and corner, SIGNOFF PASS | carrier-eco-11 |
-| | | top in sign-off on the partition's views: setup WNS -318.0 ps at SS, -141.7 ps at TT, -51.4 ps at FF (functional mode); flat through the routed partition -566.7 ps at SS (make flat-timing) | top-route-2 |
+| | | top in sign-off on the partition's views: setup WNS -318.0 ps at SS, -141.7 ps at TT, -51.4 ps at FF (functional mode); flat through the routed partition -566.7 ps at SS (make flat-timing); trial sign-off of a later layout -133.0 ps at SS, -6.2 ps at TT | top-route-2, top-route-5 |
 | hold | 8 ps uncertainty | partition in sign-off: +6.6 ps at FF, met in every mode | carrier-eco-11 |
-| | | top in sign-off: -418.6 ps at SS and -304.5 ps at FF in the functional mode, -882.2 ps at SS in shift and capture | top-route-2 |
+| | | top in sign-off: -418.6 ps at SS and -304.5 ps at FF in the functional mode, -882.2 ps at SS in shift and capture; trial sign-off of a later layout -12.7 ps at FF in every mode, met at SS and TT | top-route-2, top-route-5 |
 | sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 at one lane, 1 GBd per carrier | bench-4 |
 | bench runs on the RTL | all pass | 9 of 9 | bench-4 |
 | coverage | 90% of lines and branches | 99.84% and 99.34% with the top's configuration, 99.51% and 98.34% with the partition's | bench-4, bench-2 |
@@ -133,10 +143,10 @@ parasitics. Each names the run in `runs/` that made it.
 | frame strobe to every mapper | within four core cycles | four register stages on every carrier (make strobe-latency) | synthesized netlists |
 | global route overflow | none before detailed routing | partition 0 at two lanes; one lane with the paired array 0, then 12 after repair, and 0 after repair since carrier-grt-3 (0 in carrier-route-5); top 1,714, 518 on the floorplan from the track budget, 218 on the one-lane views, 108 with the stage spines, 0 on the views of the routed partition | carrier-route-4, carrier-grt-2, carrier-grt-4, top-route-2, top-grt-4, top-grt-7, top-grt-14, top-grt-19 |
 | detailed route | no violation | partition at one lane: after the timing ECO sign-off's routing, LVS and DRC checks pass (carrier-eco-11; one V3 cut-spacing marker in carrier-eco-10), while the router's own report of the ECO's route lists 53 markers; the partition's route left 5 router violations in the read side's clock gate hub, one an LVS short to VDD; two lanes: 60 router violations, 5 LVS shorts and 2 DRC markers | carrier-eco-10, carrier-eco-6, carrier-route-6, carrier-route-4 |
-| | | top 4,334 router violations, 283 LVS shorts and 1,323 DRC markers in sign-off, after three iterations; 9 router violations after twenty-two iterations on the views of carrier-route-6, not ended | top-route-2, top-route-4 |
+| | | top 4,334 router violations, 283 LVS shorts and 1,323 DRC markers in sign-off, after three iterations; 9 router violations after twenty-two iterations on the views of carrier-route-6, not ended; 39 after seven iterations, 39 sign-off routing markers, 13 LVS shorts, 1,891 M6.W.2 and 18 spacing and bend DRC markers on 415 of 2,072 windows | top-route-2, top-route-4, top-route-5 |
 | setup uncertainty, hold | 3% of each period, 8 ps | in the SDC of both levels | early sign-off |
 | port budgets | as the specification lists | in the SDC, `signoff --early` passes on the placed partition | make early-carrier |
-| static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | in sign-off: partition 0.263% (VDD), 0.183% (VSS) at one lane after the ECO (carrier-eco-11) (0.500% and 0.442% at two lanes); top 6.757% (VDD), 6.562% (VSS). Estimates of the new grids, not signed off: partition 0.22% to 0.37%, top 2.01% (VDD), 2.34% (VSS) | carrier-eco-10, carrier-route-4, top-route-2, carrier-grt-1, top-grt-4 |
+| static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | in sign-off: partition 0.263% (VDD), 0.183% (VSS) at one lane after the ECO (carrier-eco-11) (0.500% and 0.442% at two lanes); top 6.757% (VDD), 6.562% (VSS); trial sign-off of the via-array grid 1.29% (VDD), 1.45% (VSS) (top-route-5). Estimates of the new grids, not signed off: partition 0.22% to 0.37%, top 2.01% (VDD), 2.34% (VSS) | carrier-eco-11, carrier-route-4, top-route-2, top-route-5, carrier-grt-1, top-grt-4 |
 | capacitance against OpenRCX | within 5% overall, R and C within 10% per layer | partition, on the run that the table is fitted on: per layer 0.0%, placement 0.0%, global route +13.6% (make rc-correlation) | carrier-route-4, rc-correlation-1 |
 | | | top with the same table: placement -11.8%, global route -4.0%, M5 capacitance -28.3% (make rc-correlation-top) | top-route-2, rc-correlation-1 |
 | post-CTS and post-global-route slack | within 25 ps of sign-off's | partition at one lane 2.0 ps optimistic after the tree, 3.3 ps after global route; top +292.9 ps after the tree, +3.1 ps after global route (make slack-correlation); on the one-lane views the top's two stages are 17.4 ps apart | carrier-route-5, top-route-2, top-grt-14 |
