@@ -11,8 +11,8 @@ full layout, R16 to R22 from a review of the plan as changed after
 it, R24 to R32 from a review of the one-lane plan against runs
 carrier-grt-3, carrier-grt-4, top-grt-6 and top-grt-7, R33 to R35 from
 the first routed one-lane partition, R36 from a reading of the
-interface specification alone against the RTL, and R37 from the top's
-detailed routes. The bench runs are those of the top-level testbench, named by
+interface specification alone against the RTL, and R37 to R39 from the
+top's detailed routes and their trial sign-off. The bench runs are those of the top-level testbench, named by
 their ``+test`` argument. The status of each row follows the runs. The block
 has one mapper lane (``LANES`` = 1), so rows found at two lanes say how the
 bench covers them at one.
@@ -688,6 +688,33 @@ bench covers them at one.
        ended with 425 markers after ten iterations (946 after the first,
        31 minutes each for the first two on the whole top), against the
        39 it started from
+   * - R38
+     - The top's grid joins the partitions' M5 straps to its M8 straps
+       with via arrays as wide as the 0.96 um M8 strap, for the IR budget.
+       Each array's M6 pad is then 0.912 um tall, over the kit's maximum M6
+       width of 0.64 um: 1,891 M6.W.2 markers on 415 of the die's 2,072
+       windows (run top-route-5).
+     - serious
+     - Limit each array to eight rows of cuts at its 0.078 um pitch, a
+       0.578 um span, in flow/top/pdn.tcl.
+     - sign-off's DRC and IR checks on the next routed top
+     - fixed in the floorplan, not yet signed off: the tallest M6 supply
+       shape is 0.600 um (44,160 shapes over 0.64 um before); the drop with
+       fewer cuts is not yet measured (1.29% and 1.45% with the full
+       arrays, run top-route-5)
+   * - R39
+     - Each group net of the north row runs from its channel buffer in the
+       mid channel to its margin buffer on the south margin as one
+       don't-touch net over a south-row partition, where no repeater can
+       stand, about 230 um for group 584, driven by one BUFx12f: 730 ps of
+       slew at the margin buffer, against 320 ps, and 72 such buffer pins
+       over the limit (run top-route-5).
+     - serious
+     - Not yet fixed. A stronger driver or a wider or higher route for
+       the crossing nets would each shorten the slew; the choice is left
+       to a run that measures it.
+     - sign-off's electrical check on the routed top
+     - open
 
 Every row that a bench run covers also rests on the function checks of the
 RTL as frozen at one lane. The nine runs together reach 99.84% of its lines
