@@ -670,3 +670,12 @@ the routed layout.
      - (not read)
      - 946 markers after iteration 0, 425 after ten, against the 39 it started from
      - (unchanged outline)
+   * - top-grt-22
+     - top
+     - synthesis to global route on the views of carrier-eco-11 (signed off), at three threads; crossings' hold repaired with the fast views alone
+     - -11.4 at global route after repair; func one corner a session -11.1 (enc_in_tvalid into u_carrier2)
+     - -11.1 one corner a session
+     - met in func at SS and FF one corner a session (793 and 260 hold buffers); shift -7.5 (FF) on u_carrier1/enc_out_tready
+     - 0
+     - not routed; clk slew 54.5 ps at TT, none over 60 ps
+     - 203,485 die, 50,649 cells after the tree

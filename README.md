@@ -116,7 +116,11 @@ clk port skew (59.4 ps on 2 registers), slew on the north row's group
 nets (730 ps), routing, LVS (13 shorts) and DRC at those two pairs and at
 the via arrays to the partitions' straps, whose M6 pads were too tall;
 the arrays are now limited to eight rows (run top-route-5). Repairing the
-route as the partition's ECO does left 425 markers (run top-repair-1).
+route as the partition's ECO does left 425 markers (run top-repair-1). On the views of the signed-off
+partition the top's global route has no overflow, meets functional hold
+at SS and FF one corner a session, misses setup on one encoder link by
+11.1 ps and reads clk slew of 54.5 ps at TT (run top-grt-22, estimates,
+not routed).
 The open items are in `signoff/pending`.
 
 ## Targets and results
