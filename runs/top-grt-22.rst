@@ -37,7 +37,11 @@ In the setup repair, ten of the 1,444 clock tree cells that the step
 keeps out of the repair were not found by name (STA-0349: the register
 bridge's eight read-data clock gates and two buffers in the same gate
 blocks, whose names carry escaped brackets), so those ten were not kept
-out.
+out. Given the names as one list, the kit's ``get_cells`` found none of
+them; given one name at a time it found all eight gates (a check on this
+layout). The step now finds each cell by its own name and stops if any is
+missing; on this layout that guard passed with the eight gates and failed
+with a made-up name added.
 
 One corner a session
 --------------------

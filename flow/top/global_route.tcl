@@ -90,11 +90,18 @@ proc clock_tree_cells {} {
   }
   return [dict keys $cells]
 }
+# Each cell is found by its own name: a list of names given at once found
+# none of the ten whose names carry escaped brackets (the register
+# bridge's read-data clock gates, run top-grt-22), so those were repaired
 set tree_cells [clock_tree_cells]
+set tree_objects [concat {*}[lmap name $tree_cells {get_cells $name}]]
+if {[llength $tree_objects] != [llength $tree_cells]} {
+  error "post_grt: [llength $tree_objects] of [llength $tree_cells] clock tree cells found by name"
+}
 puts "post_grt: [llength $tree_cells] clock tree cells kept from the setup repair"
-set_dont_touch [get_cells $tree_cells]
+set_dont_touch $tree_objects
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -verbose
-unset_dont_touch [get_cells $tree_cells]
+unset_dont_touch $tree_objects
 repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
