@@ -11,8 +11,9 @@ full layout, R16 to R22 from a review of the plan as changed after
 it, R24 to R32 from a review of the one-lane plan against runs
 carrier-grt-3, carrier-grt-4, top-grt-6 and top-grt-7, R33 to R35 from
 the first routed one-lane partition, R36 from a reading of the
-interface specification alone against the RTL, and R37 to R43 from the
-top's detailed routes and their sign-off. The bench runs are those of the top-level testbench, named by
+interface specification alone against the RTL, R37 to R43 from the
+top's detailed routes and their sign-off, and R44 and R45 from the top's
+ECO. The bench runs are those of the top-level testbench, named by
 their ``+test`` argument. The status of each row follows the runs. The block
 has one mapper lane (``LANES`` = 1), so rows found at two lanes say how the
 bench covers them at one.
@@ -772,16 +773,18 @@ bench covers them at one.
        518 ps, against the BUFx4 driving cell that the partition's own
        constraints assume.
      - moderate
-     - Not yet fixed. The partition's abstract should carry the input
-       transition that its constraints assume as each input pin's maximum,
-       so that the top's repair and sign-off both see it.
-     - none yet
-     - open, a weakness of the hand-off views. In run top-route-6 it cost
-       setup too: the column buffer (BUFx4f) of the packet link into
-       carrier 7 drives the whole crossing of carrier 6, its slew at the
-       partition's pin is 413 ps, and the partition's view then asks
-       258 ps of setup, -101.5 ps at SS before the top's ECO, which global
-       route's slew repair did not see
+     - The top's ECO holds every partition input pin to 300 ps on the
+       routed layout's extraction and its estimate of the nets that it
+       changes: it sizes up the column buffers (BUFx4f to BUFx12f), and
+       puts a repeater halfway along each scan link between partitions
+       and each long link from the strip. The partition's abstract still
+       gives its input pins no maximum transition, so sign-off does not
+       check them, and the ECO's own reading stands in for that check.
+     - the ECO's report of the partition input pins (``make top-eco``)
+     - partly fixed: in run top-route-6, 241 of 5,360 partition input
+       pins were over 320 ps (scan links up to 799 ps, packet links up to
+       571 ps); in run top-eco-2 none is over 300 ps in the ECO's
+       reading. The abstract's maximum transition is still to be written
    * - R43
      - The north row's encoder ready inputs (``enc_outN_tready``) enter on
        the south edge and reach their partition through the margin buffer,
@@ -794,13 +797,51 @@ bench covers them at one.
        top-route-6). Global route read these links 20 to 40 ps better
        than the extraction.
      - serious
-     - Not yet fixed. A crossing three tracks wide on M7 (96 nm) reads
-       51 to 175 ps of slew where the single-width route reads 112 to
-       440 ps, by an OpenSTA what-if on run top-route-5's nets; the
-       partitions' clock can also be balanced later than the registers'
-       mean, which the output budgets must then allow.
+     - The cause is the partitions' clock: the top's tree clocks their
+       registers about 58 ps before the registers' mean at SS (0.468 ns at
+       the clock pin and 0.418 ns inside, against 0.944 ns), and 113 ps
+       before the register that the port budgets count from. The top's
+       ECO puts a BUFx4 stage (22 to 23 ps at SS) in front of a
+       partition's clock driver until its port inputs have 12 ps of setup
+       at SS, and stops if the partition's outputs would fall below that:
+       ten stages in run top-eco-1 (three for carrier 4), with over
+       100 ps left on every partition's outputs. Its hold repair then
+       mends the hold into the partitions.
      - sign-off's setup check on the routed top
-     - open
+     - fixed: setup met at every corner in runs top-eco-1 and
+       top-eco-2. The tree
+       stage still balances the partitions early, and its global route
+       reads these links 20 to 40 ps better than the extraction
+   * - R44
+     - The top's ECO estimates the nets that it changes from placement.
+       In run top-eco-1 a buffer that repair put on 65 loads of the reset
+       net ``unit_rst_n`` read 160 ps there and 350 ps at FF in sign-off,
+       and 12 pins at SS and 26 at FF came out up to 30 ps over the
+       320 ps limit.
+     - moderate
+     - The ECO holds the nets that it changes to 150 ps in its estimate,
+       half the limit, and its last step swaps the driver of each pin
+       still over the limit on the extraction, and that driver's own
+       driver, to SLVT, putting back any swap that leaves a hold miss.
+     - sign-off's electrical check on the routed top
+     - open: in run top-eco-2 the estimate of that net stayed under
+       150 ps and the swaps changed nothing measurable; 1 pin at SS and
+       16 at FF are still over the limit
+   * - R45
+     - The top's ECO repaired hold in the functional mode only, both
+       corners and FF alone, and in run top-eco-1 a link in the AXI4-Lite
+       bridge (``u_axil/u_bridge/rdata[7]`` into ``axil_rdata[7]``)
+       missed hold by 1.5 ps at FF in shift and capture, where test_mode
+       gives those registers the core clock.
+     - minor
+     - A shift step at FF alone puts a delay buffer in front of each
+       register that misses hold there by less than the 4 ps margin, on
+       paths between registers only, since the shift mode's port budgets
+       read about 9 ps tighter in the flow than in sign-off.
+     - sign-off's hold check in shift and capture on the routed top
+     - open: in run top-eco-2 the step read that link with more than its
+       margin and added nothing, while sign-off read -8.1 ps at FF on 17
+       endpoints
 
 Every row that a bench run covers also rests on the function checks of the
 RTL as frozen at one lane. The nine runs together reach 99.84% of its lines

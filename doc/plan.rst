@@ -1331,6 +1331,33 @@ from -101.5 ps. The tree stage was then 37.2 ps pessimistic, over the
 north row's encoder crossings 20 to 40 ps faster than the extraction. The
 10 ps margins stay until a top that meets setup measures them again.
 
+The top's timing ECO (``make top-eco``) works on the routed layout in
+five sessions. The first reads both corners on the routed extraction
+and makes every change that needs new cells: a BUFx4 stage in front of
+a partition's clock driver, one at a time, until the partition's port
+inputs have 12 ps of setup at SS, since the top's tree clocks the
+partitions' registers about 58 ps before the registers' mean (design
+review R43); each port register clocked more than 45 ps from the mean
+moves to a leaf of its own gated branch that reaches its registers near
+the mean; the kit's slew repair; a mending pass that holds the nets it
+has changed to 150 ps in their placement estimate (R44) and every
+partition input pin to 300 ps (R42), by a buffer for the farther half of
+a net with eight loads or more, a larger buffer driver, a repeater
+halfway along a net longer than 80 um, or a buffer beside any other
+driver; then the kit's hold repair with a 4 ps margin. The second and
+third sessions read the fast corner alone, in the functional mode for
+the paths between ``clk`` and the AXI4-Lite clocks, which a session with
+both corners cannot time, and in the shift mode for the paths between
+registers (R45). Each session legalizes its new cells with every other
+cell held, and clears the wires of the nets that touch them. The
+partition's rewiring step then routes those nets, a session extracts the
+result, and the last session swaps cells to SLVT on that extraction for
+setup, for slew and, a flavor slower, for hold, with every wire kept. In
+run top-eco-1 the stage added 376 cells, routed 750 nets again in 51 min
+at eight threads, and took the top from -42.7 ps of setup at SS and
+-13.7 ps of hold at FF to setup met at every corner and one hold miss of
+1.5 ps in shift.
+
 The top's port delays count from the register at the mean clock arrival,
 as the partition's do. Its global route reads the constraints again on
 its own parasitics before it reports, as the partition's does, because

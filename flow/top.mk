@@ -147,26 +147,47 @@ top-image: top-final
 	$(call flow_orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/save_image.tcl \
 	  RUN_LOG_NAME_STEM=6_image REPORT_STAGE=6_final QT_QPA_PLATFORM=offscreen
 
-# Timing ECO of the routed top by threshold swaps alone, timed from its
-# extraction, in a flow variant of its own, then the finishing steps again
-# on its result. The finishing steps copy 6_final.sdc from 5_route.sdc,
-# so the base's 6_final.sdc, itself such a copy, is put in its place.
+# Timing ECO of the routed top, in a flow variant of its own: cells that
+# need new wires (eco_repair.tcl, both corners, then the fast corner alone
+# in the functional and the shift mode),
+# the rewiring of their nets (the partition's eco_wiring.tcl, whose result
+# is renamed), the extraction of the rewired layout, threshold swaps on it
+# (eco.tcl), then the finishing steps again on its result. The finishing
+# steps copy 6_final.sdc from 5_route.sdc, so the base's 6_final.sdc, itself
+# such a copy, is put in its place.
+include flow/top/eco_config.mk
 TOP_ECO_RESULTS := $(call flow_results,top)/../eco
 .PHONY: top-eco
 top-eco: $(FLOW_BUILD)/top/stamps/eco.done
 
 $(FLOW_BUILD)/top/stamps/eco.sum: flow-force $(FLOW_BUILD)/top/stamps/final.done
-	$(call flow_sum,$(top_inputs) flow/top/eco.tcl flow/carrier/vt_swap.tcl flow/top/repair.sdc \
+	$(call flow_sum,$(top_inputs) flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/eco_config.mk \
+	  flow/carrier/eco_wiring.tcl flow/carrier/vt_swap.tcl flow/top/repair.sdc \
 	  flow/top/report_slack.tcl $(top_final_inputs) \
-	  $(call flow_results,top)/6_final.odb $(call flow_results,top)/6_final.spef)
+	  $(call flow_results,top)/6_final.odb $(call flow_results,top)/6_final.spef \
+	  $(call flow_reports,top)/5_route_drc.rpt)
 
 $(FLOW_BUILD)/top/stamps/eco.done: $(FLOW_BUILD)/top/stamps/eco.sum
 	@echo "top-eco: running"
 	@date +%s > $(@D)/eco.start
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
-	cp $(addprefix $(call flow_results,top)/,6_final.odb 6_final.sdc 6_final.spef) $(TOP_ECO_RESULTS)/
+	cp $(addprefix $(call flow_results,top)/,6_final.odb 6_final.sdc 6_final.spef) \
+	  $(call flow_reports,top)/5_route_drc.rpt $(TOP_ECO_RESULTS)/
 	cp $(call flow_results,top)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	$(call flow_orfs,top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(call flow_orfs,top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco_repair.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_repair ECO_STEP=repair
+	$(call flow_orfs,top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco_repair.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_crossing ECO_STEP=crossing
+	$(call flow_orfs,top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco_repair.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_shift ECO_STEP=shift
+	$(call flow_orfs,top) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco_wiring.tcl RUN_LOG_NAME_STEM=6_eco_wiring
+	mv $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_wired.odb
+	mv $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_wired.sdc
+	$(call flow_orfs,top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco_repair.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_extract ECO_STEP=extract
+	$(call flow_orfs,top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  TOP_ECO_SOURCE=6_eco_wired
 	$(call flow_orfs,top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	@echo "top-eco: done in $$(( $$(date +%s) - $$(cat $(@D)/eco.start) )) s"
 	@$(flow_commit)

@@ -697,3 +697,21 @@ the routed layout.
      - 0 at global route
      - 0 router violations after iteration 7; sign-off's routing, LVS and DRC pass; IR 1.61% and 1.78%; 3 pins over the slew limit at SS; clk port skew 57.3 ps
      - 203,485 die, 39,708 logic cells at global route
+   * - top-eco-1
+     - top
+     - the top's ECO with new cells on the routed layout of top-route-6: partition clock stages, port registers moved, slew and hold repair, rewiring at eight threads (51 min), threshold swaps; sign-off SIGNOFF FAIL only on a stale pending row (26 checks pass; open: slack, electrical)
+     - met at every corner in sign-off (-77.8 in the flow's reading before the swaps)
+     - 0.0
+     - met in func; -1.5 (FF) in shift and capture on one endpoint
+     - (not run)
+     - 0 router violations after iteration 6; routing, LVS, DRC and IR pass; clocks met; 12 pins over the slew limit at SS, 26 at FF
+     - 203,485 die, 376 cells added by the ECO
+   * - top-eco-2
+     - top
+     - the top's ECO as committed, on the routed layout of top-route-6: top-eco-1 plus partition input pins held to 300 ps, a shift-mode hold step and slew swaps; rewiring at eight threads (59 min); sign-off SIGNOFF OPEN (26 checks pass; open: slack, clocks, electrical)
+     - +1.9 (SS) in sign-off
+     - 0.0
+     - -5.4 (FF, 4 endpoints) in func; -8.1 (FF, 17 endpoints) in shift and capture
+     - (not run)
+     - 0 router violations after iteration 4; routing, LVS, DRC and IR pass; clock slew 98.4 ps at TT on 3 pins; 1 pin over the slew limit at SS, 16 at FF
+     - 203,485 die, 415 cells added by the ECO

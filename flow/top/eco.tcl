@@ -1,7 +1,8 @@
-# Top timing ECO by threshold swaps
+# Top timing ECO by threshold swaps, on the rewired layout of the ECO's
+# repair (flow/top/eco_repair.tcl)
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design $::env(TOP_ECO_SOURCE).odb $::env(TOP_ECO_SOURCE).sdc
 source $::env(PROJECT_ROOT)/flow/top/report_slack.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -9,7 +10,7 @@ set db [ord::get_db]
 # Time the routed top from its extraction. The kit has one set of
 # extraction rules, so both corners read the same parasitics.
 set_propagated_clock [all_clocks]
-set spef $::env(RESULTS_DIR)/6_final.spef
+set spef $::env(RESULTS_DIR)/$::env(TOP_ECO_SOURCE).spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -234,6 +235,69 @@ for {set round 1} {$round <= 6} {incr round} {
     [expr {[dict size $picks] - $kept}] [corner_slack fast min] [corner_slack slow max]]
 }
 report_corner_slack "eco: after the hold swaps"
+
+# Swap the driver of each pin over the slew limit, and the driver of that
+# driver's input, to SLVT, which drives harder on the same layout. The ECO's repair estimates its new nets from
+# placement, and in run top-eco-1 sign-off read 12 pins at SS and 26 at
+# FF up to 30 ps over the 320 ps limit on that layout's extraction. A swap
+# that leaves a hold miss through its cell is put back.
+proc slew_pins {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -format end
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set slew_swaps {}
+for {set round 1} {$round <= 2} {incr round} {
+  set pins [slew_pins]
+  puts "eco: slew round $round, [llength $pins] pins over the limit"
+  set drivers {}
+  foreach pin $pins {
+    if {[llength [get_ports -quiet $pin]]} {
+      puts "eco: port $pin over the slew limit, left as it is"
+      continue
+    }
+    # The driver, and the driver of its input, whose edge the driver
+    # passes on
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [[sta::sta_to_db_inst $cell] getName] $cell
+      foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        foreach previous [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+          set previous_cell [get_cells -of_objects $previous]
+          if {[clock_cell $previous_cell]} continue
+          dict set drivers [[sta::sta_to_db_inst $previous_cell] getName] $previous_cell
+        }
+      }
+    }
+  }
+  set swapped {}
+  dict for {name cell} $drivers {
+    if {[regexp {^(.+)_(R|L)$} [get_property $cell ref_name] -> base flavor]} {
+      [$block findInst $name] swapMaster [$db findMaster ${base}_SL]
+      lappend swapped $name $cell
+    }
+  }
+  if {![llength $swapped]} break
+  set undone 0
+  foreach {name cell} $swapped {
+    if {[hold_miss $cell]} {
+      [$block findInst $name] swapMaster [$db findMaster [dict get $masters $name]]
+      incr undone
+    } else {
+      lappend slew_swaps $name
+    }
+  }
+  puts "eco: slew round $round, [expr {[llength $swapped] / 2}] drivers swapped to SLVT, $undone put back for hold"
+}
+report_check_types -max_slew -violators -format end
+report_corner_slack "eco: after the slew swaps"
 
 # Only threshold flavors may change, and every wire must stay
 set changed 0

@@ -10,22 +10,25 @@ carrier, with one mapper lane (`LANES` = 1). It is built for ASAP7 at 1.0 GHz
 at the slow corner, as eight copies of one hardened carrier partition
 (`dlfb_carrier`, eight SRAMs each) under a top of shared logic (`dlfb_top`).
 
-![Top, routed, filled and after its timing ECO, run top-route-6](runs/images/top-route-6.png)
+![Top, routed, filled and after its timing ECO, run top-eco-2](runs/images/top-eco-2.png)
 
 ## Status
 
 The partition `dlfb_carrier` is signed off: `signoff` gives SIGNOFF PASS
 on its layout after the timing ECO (run carrier-eco-11, setup +4.2 ps at
 SS, hold +6.6 ps at FF, IR drop 0.263%). The top `dlfb_top` is not signed
-off, so the design is not. Its flow now runs from synthesis to GDS
-with a timing ECO (run top-route-6), and `signoff` gives SIGNOFF OPEN on
-that layout: 26 checks pass, among them routing, LVS, DRC, IR (1.78%),
-equivalence and levels, and three are open, each on the pending list.
-Setup misses by 42.7 ps at SS on the north row's encoder ready inputs,
-which cross a south-row partition (design review R43), hold by 13.7 ps at
-FF on scan links between the strip's clock branches, the clk port skew is
-57.3 ps on 3 port registers against 50 ps, and 3 pins are over the slew
-limit at SS.
+off, so the design is not. Its flow runs from synthesis to GDS with a
+timing ECO that adds cells on the routed layout and routes their nets
+again (`make top-eco`). On the routed top of run top-route-6 that ECO
+(run top-eco-2, the flow as committed) gives SIGNOFF OPEN: 26 checks
+pass, among them routing, LVS, DRC, IR and equivalence, setup is met at
+every corner (+1.9 ps at SS, after clock stages in front of the
+partitions, design review R43), and three are open, each on the pending
+list: hold misses by 5.4 ps at FF in func and by 8.1 ps in shift, the
+clock slew is 98.4 ps at TT on 3 pins, and 16 pins at FF are over the
+slew limit by up to 17 ps. The first trial of that ECO (run top-eco-1)
+was closer: hold missed only in shift, by 1.5 ps, and every clock item
+was met.
 
 The RTL is frozen at commit d82a46c, with one mapper lane per carrier and
 partitions of 126.576 x 160.380 um. The first freeze (commit bd6e565, two
@@ -46,9 +49,9 @@ parasitics. Each names the run in `runs/` that made it.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition in sign-off: setup WNS +4.2 ps at SS (`cfg_rdata[26]` output), met in every mode and corner, SIGNOFF PASS | carrier-eco-11 |
-| | | top in sign-off on the partition's views, after its threshold-swap ECO: setup WNS -42.7 ps at SS on 8 endpoints (`enc_out4_tready` into carrier 4, design review R43), +80.3 ps at TT, +147.1 ps at FF; -101.5 ps at SS before the ECO; flat through the routed partition -16.1 ps at SS on the same input (make flat-timing); -318.0 ps at SS in the two-lane sign-off | top-route-6, top-route-2 |
+| | | top in sign-off on the partition's views, after its ECO: setup WNS +1.9 ps at SS, +121.8 ps at TT, +178.6 ps at FF (top-eco-2); -42.7 ps at SS after the threshold-swap ECO alone (top-route-6); -318.0 ps at SS in the two-lane sign-off | top-eco-2, top-route-6, top-route-2 |
 | hold | 8 ps uncertainty | partition in sign-off: +6.6 ps at FF, met in every mode | carrier-eco-11 |
-| | | top in sign-off: -13.7 ps at FF in every mode (75 endpoints in func, scan links between the strip's clock branches), -2.5 ps at TT, +20.8 ps at SS, output hold -6.3 ps at FF (`scan_out[5]`); -418.6 ps at SS in the two-lane sign-off | top-route-6, top-route-2 |
+| | | top in sign-off after its ECO: -5.4 ps at FF in func (4 endpoints), -8.1 ps at FF in shift and capture (17 endpoints); -1.5 ps in shift only in the first trial; -13.7 ps at FF before it (top-route-6) | top-eco-2, top-eco-1, top-route-6 |
 | sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 at one lane, 1 GBd per carrier | bench-4 |
 | bench runs on the RTL | all pass | 9 of 9 | bench-4 |
 | coverage | 90% of lines and branches | 99.84% and 99.34% with the top's configuration, 99.51% and 98.34% with the partition's | bench-4, bench-2 |
@@ -105,7 +108,7 @@ Other targets:
 | `make carrier-report` | cells per module, threshold mix, placed timing and a picture |
 | `make carrier-abstract` | the partition's LEF and its slow, typical and fast Liberty, from the ECO's layout |
 | `make top-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final`, `top-report` | the same for the top |
-| `make top-eco` | timing ECO on the finished top from its own extraction, in the flow variant `eco`: threshold swaps only, for setup and then hold, with every wire kept; its layout is the one that sign-off and the hand-off take |
+| `make top-eco` | timing ECO on the finished top from its own extraction, in the flow variant `eco`: clock stages in front of the partitions, port registers moved to leaves near the mean, slew and hold repair with new cells (both corners, then FF alone in the functional and the shift mode), a reroute of the changed nets, then threshold swaps for setup, slew and hold on the rewired layout's extraction; its layout is the one that sign-off and the hand-off take |
 | `make function` | `signoff` lock, design, bench, coverage and mutant checks |
 | `make signoff` | every level to GDS, `signoff` on each, and the project checks below (use `make -k`) |
 | `make scan-sim`, `scan-sim-top`, `four-state` | the scan shift simulations of the partition and of the top with its partitions, and the four-state simulation; the top's chain trace also rejects a change of clock branch without a lock-up latch, and a latch clocked on neither branch (`scan-lockup-fault`) |
