@@ -55,7 +55,7 @@ signoff: SLVT_CARRIER_STAGE = eco
 signoff: SLVT_TOP_STAGE = eco
 signoff: SCAN_TOP_STAGE = eco
 signoff: signoff-carrier signoff-top slvt-share channels strobe-latency flat-timing \
-  rc-correlation rc-correlation-top slack-correlation scan-sim scan-sim-top four-state
+  rc-correlation rc-correlation-top slack-correlation scan-sim scan-sim-top four-state axil-powerup
 
 signoff-carrier: carrier-eco
 	$(SIGNOFF) run signoff/dlfb_carrier.toml -j $(THREADS) --out build/signoff/dlfb_carrier
@@ -65,7 +65,7 @@ signoff-top: top-eco signoff-carrier
 
 # Everything that runs on each landing
 ci: function early-carrier early-top check-floorplan check-floorplan-fault scan-sim scan-sim-fault \
-  four-state four-state-fault slvt-share-carrier slvt-share-fault strobe-latency strobe-latency-fault
+  four-state four-state-fault axil-powerup axil-powerup-fault slvt-share-carrier slvt-share-fault strobe-latency strobe-latency-fault
 
 clean:
 	rm -rf build/*

@@ -401,7 +401,8 @@ built, never committed.
        rule set, so the one SPEF serves SS, TT and FF.
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_capture.sdc``
      - timing the block's netlist in each mode, and deriving your own port
-       constraints
+       constraints. They are written on the layout that is handed off, so
+       each port budget counts from that layout's clock arrivals.
 
 ``dlfb_carrier.lef`` and ``dlfb_carrier_*.lib`` are the partition abstract
 with which the top was built. ``baseline/`` holds the technology set-up's

@@ -1,6 +1,6 @@
 # Project checks
 
-.PHONY: scan-sim scan-sim-fault scan-sim-top scan-sim-top-fault scan-lockup-fault four-state four-state-fault
+.PHONY: scan-sim scan-sim-fault scan-sim-top scan-sim-top-fault scan-lockup-fault four-state four-state-fault axil-powerup axil-powerup-fault
 
 # Scan shift through every chain of the placed partition
 scan-sim: carrier-place
@@ -87,4 +87,19 @@ four-state-fault: four-state
 	  echo "four-state-fault: the check rejected the unreset valid flop, as it must"; \
 	else \
 	  echo "four-state-fault: the check did not name axil_bvalid"; exit 1; \
+	fi
+
+# No register written by a request that the AXI4-Lite slave holds at power-up
+axil-powerup:
+	scripts/axil_powerup_sim
+
+# The power-up check must reject a slave that keeps a held request
+axil-powerup-fault: axil-powerup
+	scripts/plant_powerup_fault build/axil_powerup/fault
+	@if AXIL_POWERUP_WORK=build/axil_powerup/fault scripts/axil_powerup_sim build/axil_powerup/fault/rtl; then \
+	  echo "axil-powerup-fault: the check passed a slave that keeps a held request"; exit 1; \
+	elif grep -q 'reads 00123456, expected its reset value' build/axil_powerup/fault/sim_0.log; then \
+	  echo "axil-powerup-fault: the check rejected the held request, as it must"; \
+	else \
+	  echo "axil-powerup-fault: the check did not name FRAME_LEN[0]"; exit 1; \
 	fi

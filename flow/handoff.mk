@@ -92,14 +92,14 @@ handoff-views: platform $(handoff_stages)
 	  echo "dlfb_top/dlfb_top_$$corner.lib handoff -" >> $(HANDOFF_CHECK)/files.txt; \
 	done
 	@echo "dlfb_top/dlfb_top.lef handoff -" >> $(HANDOFF_CHECK)/files.txt
-	@# Write each mode's constraints at both levels
+	@# Write each mode's constraints at both levels, on the layouts handed off
 	@set -e; for level in carrier top; do for mode in $(HANDOFF_MODES); do \
 	  echo "handoff: dlfb_$$level constraints of the $$mode mode"; \
 	  libs="$(call handoff_libs,slow)"; \
-	  if [ $$level = top ]; then libs="$$libs $(handoff_abstract)/dlfb_carrier_slow.lib"; fi; \
+	  layout=$(handoff_carrier); \
+	  if [ $$level = top ]; then libs="$$libs $(handoff_abstract)/dlfb_carrier_slow.lib"; layout=$(handoff_top); fi; \
 	  HANDOFF_MODE=$$mode HANDOFF_DESIGN=dlfb_$$level HANDOFF_OUT=$(HANDOFF)/dlfb_$$level/dlfb_$${level}_$$mode.sdc \
-	    HANDOFF_LIBS="$$libs" HANDOFF_DB=$(handoff_build)/$$level/results/asap7/dlfb_$$level/base/6_final.odb \
-	    HANDOFF_SPEF=$(handoff_build)/$$level/results/asap7/dlfb_$$level/base/6_final.spef \
+	    HANDOFF_LIBS="$$libs" HANDOFF_DB=$$layout/6_final.odb HANDOFF_SPEF=$$layout/6_final.spef \
 	    HANDOFF_SDC=flow/$$level/dlfb_$$level.sdc \
 	    $(HANDOFF_OPENROAD) flow/handoff/write_sdc.tcl > $(HANDOFF_CHECK)/sdc_$${level}_$$mode.log 2>&1 \
 	    || { tail -20 $(HANDOFF_CHECK)/sdc_$${level}_$$mode.log; exit 1; }; \

@@ -2584,6 +2584,9 @@ module dlfb_tb;
       end
     end
 
+    registers_read_priority();
+    registers_reset_in_ready_cycle();
+
     // two writes to one register in a row, then a read
     reg_write(carrier_register(5, CREG_PAD_TIMEOUT), 32'h11, 4'hF);
     reg_write(carrier_register(5, CREG_PAD_TIMEOUT), 32'h22, 4'hF);
@@ -2621,6 +2624,149 @@ module dlfb_tb;
     wait_cycles(20);
     check_reset_values();
     registers_back_to_back();
+  endtask
+
+  // A read sampled at an earlier edge than the write valids is taken before the write (interface
+  // specification, Registers). First form: a write and a read offered at one edge, the write first,
+  // then a second write offered at the edge after the first write's response, while the read has
+  // waited since the first write's handshake. Second form: a read offered while a write runs, and a
+  // second write at the edge after the first one's response. In both the read comes before the
+  // second write and returns the first write's value.
+  task automatic registers_read_priority();
+    logic [31:0] read_value;
+    int first_status;
+    int second_status;
+    int read_status;
+    bit first_done;
+    bit read_started_late;
+    logic [31:0] frame_len_kept;
+    logic [31:0] pad_timeout_kept;
+    reg_read(REG_FRAME_LEN, frame_len_kept);
+    reg_read(carrier_register(2, CREG_PAD_TIMEOUT), pad_timeout_kept);
+    $display("[%0d] registers: a read waiting since an earlier edge goes before the next write", cycle);
+    for (int round = 0; round < 2; round++) begin
+      logic [11:0] address;
+      logic [31:0] first_value;
+      logic [31:0] second_value;
+      address = round == 0 ? REG_FRAME_LEN : carrier_register(2, CREG_PAD_TIMEOUT);
+      first_value = round == 0 ? 32'h1 : 32'd11;
+      second_value = round == 0 ? 32'h2 : 32'd22;
+      first_done = 0;
+      read_started_late = 0;
+      fork
+        begin
+          axil_write(address, first_value, 4'hF, first_status);
+          first_done = 1;
+          axil_write(address, second_value, 4'hF, second_status, 1);
+        end
+        begin
+          if (round == 1) begin
+            // offered while the first write waits for the carrier
+            repeat (4) @(negedge axil_aclk);
+            read_started_late = first_done;
+            axil_read(address, read_value, read_status, 1);
+          end else begin
+            axil_read(address, read_value, read_status);
+          end
+        end
+      join
+      if (read_started_late) begin
+        fail($sformatf("bench: read priority round %0d: the read was offered after the first write ended", round));
+      end
+      if (first_status != RESP_OKAY || second_status != RESP_OKAY || read_status != RESP_OKAY) begin
+        fail($sformatf("read priority round %0d: responses %0d %0d %0d", round, first_status, second_status,
+                       read_status));
+      end
+      if (read_value !== first_value) begin
+        fail($sformatf("read priority round %0d: the read of %03h returned %08h, expected %08h from the write before it",
+                       round, address, read_value, first_value));
+      end
+      reg_check(address, second_value, $sformatf("read priority round %0d, after the second write", round));
+    end
+    reg_write(REG_FRAME_LEN, frame_len_kept, 4'hF);
+    reg_write(carrier_register(2, CREG_PAD_TIMEOUT), pad_timeout_kept, 4'hF);
+  endtask
+
+  // The master's AXI4-Lite reset falls in the cycle in which the slave's readies are high and the
+  // master drops its valids before the next edge, so no handshake is made (AMBA AXI and ACE Protocol
+  // Specification, the handshake process and reset). The access must not be carried out, and an
+  // access offered as the reset pin rises has its ready at the third edge that samples it high.
+  // sampled = 0: the reset falls between edges; sampled = 1: it is low at the edge that takes the
+  // valids, and the valids fall after that edge.
+  task automatic reset_in_ready_cycle(bit write, bit sampled, logic [11:0] address, logic [31:0] old_value,
+                                      logic [31:0] new_value, string label);
+    logic [31:0] value;
+    int status;
+    $display("[%0d] resets: AXI4-Lite reset in the ready cycle, %s", cycle, label);
+    @(negedge axil_aclk);
+    if (write) begin
+      axil_awaddr <= address;
+      axil_wdata <= new_value;
+      axil_wstrb <= 4'hF;
+      axil_awvalid <= 1'b1;
+      axil_wvalid <= 1'b1;
+      axil_bready <= 1'b1;
+    end else begin
+      axil_araddr <= address;
+      axil_arvalid <= 1'b1;
+      axil_rready <= 1'b1;
+    end
+    if (sampled) begin
+      #(settle_ns);
+      axil_aresetn = 1'b0;
+    end
+    @(negedge axil_aclk);
+    #(settle_ns);
+    if ((write ? axil_awready && axil_wready : axil_arready) !== 1'b1) begin
+      fail($sformatf("bench: %s: the readies did not rise after the edge that took the valids", label));
+    end
+    axil_aresetn = 1'b0;
+    axil_drop_write();
+    axil_drop_read();
+    repeat (4) @(negedge axil_aclk);
+    axil_aresetn = 1'b1;
+    axil_release_cycle = cycle;
+    axil_read(address, value, status, 1);
+    check_first_access(label);
+    if (status != RESP_OKAY || value !== old_value) begin
+      fail($sformatf("%s: %03h reads %08h (response %0d) after the abandoned access, expected %08h", label, address,
+                     value, status, old_value));
+    end
+  endtask
+
+  task automatic registers_reset_in_ready_cycle();
+    logic [31:0] frame_len_kept;
+    logic [31:0] pad_timeout_kept;
+    reg_read(REG_FRAME_LEN + 12'h4, frame_len_kept);
+    reg_read(carrier_register(2, CREG_PAD_TIMEOUT), pad_timeout_kept);
+    for (int form = 0; form < 8; form++) begin
+      logic [11:0] address;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      string access;
+      string register_name;
+      string reset_form;
+      address = form % 2 == 0 ? REG_FRAME_LEN + 12'h4 : carrier_register(2, CREG_PAD_TIMEOUT);
+      old_value = form % 2 == 0 ? 32'h1000 : 32'h40;
+      new_value = form % 2 == 0 ? 32'h1011 : 32'h51;
+      access = "read";
+      register_name = "PAD_TIMEOUT[2]";
+      reset_form = "between edges";
+      if (form < 4) begin
+        access = "write";
+      end
+      if (form % 2 == 0) begin
+        register_name = "FRAME_LEN[1]";
+      end
+      if (form / 2 % 2 == 1) begin
+        reset_form = "sampled at the edge";
+      end
+      reg_write(address, old_value, 4'hF);
+      reset_in_ready_cycle(form < 4, form / 2 % 2, address, old_value, new_value,
+                           $sformatf("%s of %s, reset %s", access, register_name, reset_form));
+    end
+    reg_write(REG_FRAME_LEN + 12'h4, frame_len_kept, 4'hF);
+    reg_write(carrier_register(2, CREG_PAD_TIMEOUT), pad_timeout_kept, 4'hF);
   endtask
 
   // Grants of one carrier in consecutive cycles: each is checked against the boundary that the grant

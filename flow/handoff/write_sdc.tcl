@@ -4,7 +4,7 @@ set mode $::env(HANDOFF_MODE)
 set out $::env(HANDOFF_OUT)
 puts "handoff_sdc: $::env(HANDOFF_DESIGN) in the $mode mode"
 
-# Read the slow corner alone and the final layout with its extraction
+# Read the slow corner alone and the layout handed off, with its extraction
 foreach library $::env(HANDOFF_LIBS) {
   read_liberty $library
 }
@@ -42,8 +42,9 @@ set body [read $channel]
 close $channel
 set channel [open $out w]
 puts $channel "# $::env(HANDOFF_DESIGN), $mode mode"
-puts $channel "# Written by write_sdc from $::env(HANDOFF_SDC) on the final layout. The port"
-puts $channel "# budgets count from the register nearest the mean clock arrival at SS."
+puts $channel "# Written by write_sdc from $::env(HANDOFF_SDC) on [file tail [file dirname $::env(HANDOFF_DB)]]/[file tail $::env(HANDOFF_DB)],"
+puts $channel "# the layout handed off. The port budgets count from the register nearest"
+puts $channel "# the mean clock arrival at SS on that layout."
 if {$mode ne "func"} {
   puts $channel "# test_mode has no case analysis, so that OpenSTA times the registers behind"
   puts $channel "# the clock gates, whose SE it drives."

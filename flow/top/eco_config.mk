@@ -10,6 +10,10 @@ export TOP_ECO_CLOCK_DELAY_STAGES = 4
 # registers' mean at SS, 5 ps inside the specification's 50 ps
 export TOP_ECO_PORT_SKEW = 45
 
+# Farthest that a moved port register may lie from a register of the leaf
+# that it joins
+export TOP_ECO_LEAF_DISTANCE = 10
+
 # Hold margin of the ECO's repair, for the extraction of its new nets
 export TOP_ECO_HOLD_MARGIN = 4
 
@@ -31,6 +35,10 @@ export TOP_ECO_REPEAT_DISTANCE = 80
 # the extraction of run top-eco-1, so the estimate is held to half the
 # kit's 320 ps
 export TOP_ECO_SLEW_LIMIT = 150
+
+# Loads above which a net that the ECO changed is split in its repair
+# session, whatever its estimated slew
+export TOP_ECO_SPLIT_FANOUT = 24
 
 # Delay buffer that the shift mode's hold repair puts in front of a
 # register, the cell that the kit's hold repair uses here

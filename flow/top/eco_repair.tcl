@@ -293,17 +293,23 @@ if {$step eq "repair"} {
       if {abs($leaf_mean - $mean) > $limit / 2.0} continue
       set net [$block findNet $leaf]
       if {[gate_root $net] ne $root} continue
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      lassign [[$driver getInst] getLocation] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+      if {[$net getFirstOutput] eq "NULL"} continue
+      foreach sink [$net getITerms] {
+        if {[$sink isOutputSignal]} continue
+        lassign [[$sink getInst] getLocation] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
       }
     }
-    if {$best eq ""} {
-      puts [format "eco_repair: no leaf near the mean for %s (%.1f ps)" $name $time]
+    # A leaf that the register joins far from its registers gives it a long
+    # clock wire: 37 um gave 98 ps of clock slew at TT and a hold miss at
+    # its scan input (run top-eco-2)
+    if {$best eq "" || [ord::dbu_to_microns $best_distance] > $::env(TOP_ECO_LEAF_DISTANCE)} {
+      puts [format "eco_repair: no leaf near the mean within %s um of %s (%.1f ps)" \
+        $::env(TOP_ECO_LEAF_DISTANCE) $name $time]
       continue
     }
     $clock_iterm disconnect
@@ -468,11 +474,19 @@ if {$step eq "repair"} {
     foreach name [dict keys $nets] {
       set net [sta::find_net $name]
       if {$net eq "NULL"} continue
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      foreach pin $loads {
         set slew [get_property $pin slew_max]
         if {[string is double -strict $slew] && $slew > $limit} {
           dict set over [get_full_name $net] [list [get_full_name $pin] $slew]
         }
+      }
+      # Split a changed net with many loads whatever its estimate, which
+      # read the reset net's new buffer on 65 loads at 160 ps against
+      # 337 ps in the extraction (run top-eco-2)
+      if {[llength $loads] > $::env(TOP_ECO_SPLIT_FANOUT) && ![dict exists $over [get_full_name $net]]} {
+        dict set over [get_full_name $net] [list [get_full_name [lindex $loads 0]] [llength $loads]]
+        puts "eco_repair: [get_full_name $net] has [llength $loads] loads, split whatever its estimate"
       }
     }
     return $over

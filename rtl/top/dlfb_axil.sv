@@ -80,6 +80,7 @@ module dlfb_axil
   logic                              bridge_error;
   logic [AXIL_DATA_BITS-1:0]         bridge_rdata;
   logic                              core_hold;
+  logic                              read_first;
 
   // synchronize the AXI4-Lite reset
   dlfb_sync u_sync (
@@ -96,9 +97,26 @@ module dlfb_axil
   assign axil_wready = write_ready && !core_hold && axil_rst_n;
   assign axil_arready = read_ready && !core_hold && axil_rst_n;
 
-  // Take one access at a time, a write first when both are offered. Ready
-  // rises in the cycle after valid, so no input reaches an output in the
-  // same cycle. An access that a core reset caught ends with SLVERR.
+  // A read sampled at an earlier edge than the write valids goes first:
+  // the flag is set at each edge where ARVALID is high and AWVALID and
+  // WVALID are not both high, kept while ARVALID stays high, and cleared
+  // when the read is taken.
+  always_ff @(posedge axil_clk) begin
+    if (!axil_rst_n) begin
+      read_first <= 1'b0;
+    end else if (!axil_arvalid || state == READ_ACCEPT) begin
+      read_first <= 1'b0;
+    end else if (!(axil_awvalid && axil_wvalid)) begin
+      read_first <= 1'b1;
+    end
+  end
+
+  // Take one access at a time, a write first when both are offered at one
+  // edge. Ready rises in the cycle after valid, so no input reaches an
+  // output in the same cycle. A valid that falls before its handshake (the
+  // master's reset) abandons the access, and an access that a core reset
+  // caught ends with SLVERR. The core-domain flag clears a request in every
+  // state, so a request held from power-up never reaches the core side.
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
       state <= IDLE;
@@ -111,7 +129,7 @@ module dlfb_axil
       case (state)
         IDLE: begin
           if (!core_hold && !bridge_busy) begin
-            if (axil_awvalid && axil_wvalid) begin
+            if (axil_awvalid && axil_wvalid && !read_first) begin
               state <= WRITE_ACCEPT;
               write_ready <= 1'b1;
             end else if (axil_arvalid) begin
@@ -122,7 +140,7 @@ module dlfb_axil
         end
         WRITE_ACCEPT: begin
           write_ready <= 1'b0;
-          if (core_hold) begin
+          if (core_hold || !axil_awvalid || !axil_wvalid) begin
             state <= IDLE;
           end else begin
             state <= WAIT;
@@ -131,7 +149,7 @@ module dlfb_axil
         end
         READ_ACCEPT: begin
           read_ready <= 1'b0;
-          if (core_hold) begin
+          if (core_hold || !axil_arvalid) begin
             state <= IDLE;
           end else begin
             state <= WAIT;
@@ -163,6 +181,9 @@ module dlfb_axil
           end
         end
       endcase
+      if (core_hold) begin
+        request <= 1'b0;
+      end
     end
   end
 

@@ -52,10 +52,10 @@ parasitics. Each names the run in `runs/` that made it.
 | | | top in sign-off on the partition's views, after its ECO: setup WNS +1.9 ps at SS, +121.8 ps at TT, +178.6 ps at FF (top-eco-2); -42.7 ps at SS after the threshold-swap ECO alone (top-route-6); -318.0 ps at SS in the two-lane sign-off | top-eco-2, top-route-6, top-route-2 |
 | hold | 8 ps uncertainty | partition in sign-off: +6.6 ps at FF, met in every mode | carrier-eco-11 |
 | | | top in sign-off after its ECO: -5.4 ps at FF in func (4 endpoints), -8.1 ps at FF in shift and capture (17 endpoints); -1.5 ps in shift only in the first trial; -13.7 ps at FF before it (top-route-6) | top-eco-2, top-eco-1, top-route-6 |
-| sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 at one lane, 1 GBd per carrier | bench-4 |
-| bench runs on the RTL | all pass | 9 of 9 | bench-4 |
-| coverage | 90% of lines and branches | 99.84% and 99.34% with the top's configuration, 99.51% and 98.34% with the partition's | bench-4, bench-2 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 with the top's configuration; 29 of 30, 18 of 20 with the partition's | bench-4, bench-2 |
+| sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 at one lane, 1 GBd per carrier | bench-5 |
+| bench runs on the RTL | all pass | 9 of 9 | bench-5 |
+| coverage | 90% of lines and branches | 99.84% and 99.35% with the top's configuration, 99.51% and 98.34% with the partition's | bench-5, bench-2 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 with the top's configuration; 29 of 30, 18 of 20 with the partition's | bench-5, bench-2 |
 | cells per partition | about 24,000 placed; corrected to 28,900 from the measured units | one lane: 28,788 synthesized, 35,221 placed with taps, tree and hold buffers; two lanes: 30,814 placed, 37,012 in the finished layout | carrier-route-5, carrier-route-4 |
 | cells of the top's own logic | about 16,000 placed | 24,822 placed; 39,708 logic cells at global route, 8,595 of them hold buffers | top-place-2, top-route-6 |
 | partition utilization | 52% | one lane: 51.8% at floorplan, 52% at placement, 55.1% in the finished layout | carrier-place-3, carrier-route-5 |
@@ -93,7 +93,9 @@ project's own checks: the placed partition against its floorplan and scan
 targets (`scripts/check_floorplan.tcl`), a scan shift through every chain of
 the placed partition (`scripts/scan_shift_sim`), a four-state Icarus
 simulation in which no control output may be unknown after the resets
-(`scripts/four_state_sim`), the SLVT share of the placed partition
+(`scripts/four_state_sim`), a power-up of the AXI4-Lite slave from start
+states that hold a request outside its wait state, after which every register
+must read its reset value (`scripts/axil_powerup_sim`), the SLVT share of the placed partition
 (`scripts/check_slvt_share.tcl`) and the frame strobe's register stages to
 every mapper (`scripts/check_strobe_latency.tcl`). Each project check is
 also run on a planted fault, which it must reject.
@@ -111,7 +113,7 @@ Other targets:
 | `make top-eco` | timing ECO on the finished top from its own extraction, in the flow variant `eco`: clock stages in front of the partitions, port registers moved to leaves near the mean, slew and hold repair with new cells (both corners, then FF alone in the functional and the shift mode), a reroute of the changed nets, then threshold swaps for setup, slew and hold on the rewired layout's extraction; its layout is the one that sign-off and the hand-off take |
 | `make function` | `signoff` lock, design, bench, coverage and mutant checks |
 | `make signoff` | every level to GDS, `signoff` on each, and the project checks below (use `make -k`) |
-| `make scan-sim`, `scan-sim-top`, `four-state` | the scan shift simulations of the partition and of the top with its partitions, and the four-state simulation; the top's chain trace also rejects a change of clock branch without a lock-up latch, and a latch clocked on neither branch (`scan-lockup-fault`) |
+| `make scan-sim`, `scan-sim-top`, `four-state`, `axil-powerup` | the scan shift simulations of the partition and of the top with its partitions, the four-state simulation and the AXI4-Lite power-up simulation; the top's chain trace also rejects a change of clock branch without a lock-up latch, and a latch clocked on neither branch (`scan-lockup-fault`) |
 | `make top-bump-sources` | writes the top's bump feed points from its floorplan into `signoff/dlfb_top.toml` |
 | `make top-clock-typical`, `top-mode-timing` | the globally routed top's clock slew and rx_clk spread at TT, and the setup and hold of each mode at each corner, one corner a session |
 | `make slvt-share`, `channels`, `strobe-latency` | SLVT share at each level, channel widths at the top, strobe stages |
