@@ -441,15 +441,18 @@ packet's length and tag from ``pkt_tuser`` of its first beat and ignores
 ``pkt_tuser`` on the others. It takes as many beats as that length needs,
 and uses ``pkt_tlast`` only to skip a packet.
 
-A packet of length 0 is skipped up to its ``pkt_tlast`` beat, writes
-nothing and is not counted. A packet whose length disagrees with its beats,
-a beat lost for want of a credit, or a change of ``pkt_tdest`` inside a
-packet puts the carrier out of step with the packet stream. It then takes
-bytes of the following packets into this one, or starts a packet inside
-another, so its codewords are undefined from there on, and it can wait
-inside a packet for beats that never come, which stalls its frames. Only a
-core reset restores it. No port hangs, and every beat's credit is still
-returned.
+A packet of length 0 waits for a current region and meets the tag rules
+like any packet (section Packing), so a stale one counts in ``DISCARDED``
+and a newer one closes the region. With the current tag it is skipped up
+to its ``pkt_tlast`` beat, writes nothing and is not counted.
+
+A packet whose length disagrees with its beats, a beat lost for want of a
+credit, or a change of ``pkt_tdest`` inside a packet puts the carrier out of
+step with the packet stream. It then takes bytes of the following packets
+into this one, or starts a packet inside another, so its codewords are
+undefined from there on, and it can wait inside a packet for beats that
+never come, which stalls its frames. Only a core reset restores it. No port
+hangs, and every beat's credit is still returned.
 
 Grants and regions
 ------------------
@@ -660,11 +663,11 @@ it in ``PADDED``. The idle cycles and the pad follow these rules.
   starts in the second idle cycle.
 - The count is 8 bits wide and stops at 255. A ``PAD_TIMEOUT`` of 0 turns
   the pad off, which is meant for test only, because a region that runs out
-  of packets then never ends. The count still runs while it is 0, so a
-  later write of a value that the count has reached pads at once.
-- A write to ``PAD_TIMEOUT`` is compared with the running count from the
-  cycle in which the new value takes effect (section Registers), so the
-  pad can start one cycle later.
+  of packets then never ends. The count still runs while it is 0.
+- A new ``PAD_TIMEOUT`` value T is compared with the running count from
+  cycle 6 after the write's handshake, so the pad starts in cycle 7, or in
+  cycle a + T of the run (table below) if that is later. Up to cycle 6 the
+  old value applies.
 
 At the pins, a beat taken in cycle h is at the head of an empty buffer in
 cycle h + 4, and a run starts in the cycle a that the table gives.
@@ -674,15 +677,17 @@ cycle h + 4, and a run starts in the cycle a that the table gives.
 
    * - the run follows
      - cycle a
-   * - a packet that leaves bytes free in its codeword, or a dropped or
-       discarded packet
+   * - a packet that leaves bytes free in its codeword, a dropped or
+       discarded packet, or a skipped packet of length 0
      - p - 2, for the ``pkt_credit[k]`` pulse p of the packet's last beat
-   * - a region becoming current
+   * - a region becoming current, also when a pad or an exact fill has
+       ended the region before
      - the later of 22 after its grant's handshake, when the carrier took
        no other grant in the 13 cycles before, and g - 1, for the
        ``grant_credit[k]`` pulse g of the region before, when no other
        credit of the carrier waits in the top's queue
-   * - a pad, or a packet that fills its codeword to the last byte
+   * - a pad, or a packet that fills its codeword to the last byte, when
+       the region stays current
      - free, from 2 cycles after the pad starts, or from p - 2 after the
        packet, up to 3 cycles before the codeword's ``tlast`` word is first
        valid on ``enc_out<k>_*``
@@ -729,8 +734,9 @@ on word ceil(K / 64) - 1 of each codeword, on no word being lost while
 
 At most 3 codewords may be inside the encoder at once, and the carrier
 starts no fourth. A codeword counts as inside from the cycle in which the
-carrier packs its first byte until the interleaver has written its last
-coded word, a few cycles after its ``enc_in<k>_tlast`` word is taken.
+carrier packs its first byte through the cycle in which the interleaver
+writes its last column word, 2 or 3 cycles after its ``enc_in<k>_tlast``
+word is taken.
 
 The region credit goes back when the carrier has packed the region's last
 byte, 3 cycles before its ``grant_credit[k]`` pulse when no other credit of
@@ -750,12 +756,13 @@ block and 254 for a short one, coded bit ``64j + b`` in bit ``63 - b`` of
 word ``j``. Bits after N are ignored. The encoder may hold
 ``enc_out<k>_tready`` low, and the carrier then waits with no word lost, but
 the symbol rate holds only while it takes the payload words at the rate
-that they are offered. It must return the first coded word within 300
-cycles of the last payload word, and leave at most 300 cycles of gaps in
-all inside a coded codeword while ``enc_in<k>_tready`` is high. Nothing in
-the block checks these two limits. An encoder that breaks them can leave a
-frame without data, which counts as a stall in ``MISSED``, and has no other
-effect.
+that they are offered. It may return a codeword's first coded words before
+it has taken that codeword's last payload word. It must return the first
+coded word within 300 cycles of the last payload word, and leave at most
+300 cycles of gaps in all inside a coded codeword while
+``enc_in<k>_tready`` is high. Nothing in the block checks these two
+limits. An encoder that breaks them can leave a frame without data, which
+counts as a stall in ``MISSED``, and has no other effect.
 
 The carrier ends each coded block at its ``enc_in<k>_tlast`` word, and
 counts no words. ``tlast`` must be on word ceil(N / 64) - 1 exactly. It is
@@ -776,11 +783,11 @@ in three cases.
 - The writer's two-word window is full, for a cycle where a coded word
   straddles two columns.
 - From the ``tlast`` word until the block's last column word is written,
-  a few cycles.
+  2 or 3 cycles.
 
 The cycles of the second and third cases are free. A checker may rely on no
-coded word being lost and on ``enc_in<k>_tready`` being high again within a
-few cycles whenever a half is free.
+coded word being lost and on ``enc_in<k>_tready`` being low for at most 3
+cycles in a row while a half is free.
 
 The carrier writes the block's N bits column by column into a row-column
 interleaver of C columns and R = N / C rows, so coded bit ``i`` lands in
@@ -805,8 +812,8 @@ and 1,536.
 Symbols go out in order, one a cycle (``LANES`` = 1), 1 GBd per carrier.
 Each symbol is mapped with the modulation and scale of its own block, the
 first symbol after a block boundary included. Within a frame
-``sym<k>_valid`` is high in every cycle, except in a stall that the
-scheduler rules prevent (section Frames).
+``sym<k>_valid`` is high in every cycle, except in a stall (section
+Frames).
 
 Frames
 ------
@@ -860,11 +867,42 @@ and resets, is taken like any other, so it counts in ``MISSED`` because no
 block is ready then. A carrier that has no regions counts every strobe in
 ``MISSED``.
 
-A frame that runs out of written blocks before its end (which the scheduler
-rules prevent) holds ``sym<k>_valid`` low until the next block is ready,
-counts the stall in ``MISSED`` once, and goes on with ``sym<k>_sof`` low.
-The cycle in which it goes on is free. A checker may rely on the order and
-values of the symbols, which are those of the frame without the stall.
+Each later block of a running frame must be written in time. Its first
+symbol is due in cycle S, the strobe's cycle plus 8 plus the frame's symbols
+ahead of it, and its last coded word must be taken on ``enc_in<k>_*`` in
+cycle S - M or earlier, with M from the table. M does not depend on the
+block ahead or on gaps in the coded stream.
+
+.. list-table:: Cycles M from the last coded word to the block's first symbol
+   :header-rows: 1
+
+   * - block
+     - QPSK
+     - 16-QAM
+     - 64-QAM
+     - 256-QAM
+     - 1024-QAM
+     - 4096-QAM
+   * - normal
+     - 18
+     - 20
+     - 21
+     - 23
+     - 26
+     - 28
+   * - short
+     - 17
+     - 19
+     - 21
+     - 23
+     - 25
+     - 28
+
+A block whose last coded word comes later stalls the frame. The carrier
+holds ``sym<k>_valid`` low until the block is ready, counts the stall in
+``MISSED`` once, and goes on with ``sym<k>_sof`` low. The cycle in which it
+goes on is free. A checker may rely on the order and values of the symbols,
+which are those of the frame without the stall.
 
 Both a missed strobe and the start of a stall can fall in one cycle.
 ``MISSED`` then counts both, one cycle apart, so it goes up by 2. No counter
@@ -874,7 +912,10 @@ The scheduler must keep three rules. It sends grants against region
 credits. It keeps the block order rule above. It gives each frame a strobe
 period of at least the frame's symbols divided by ``LANES`` plus 16 cycles,
 which at one lane is the frame's symbols plus 16, and sends the grants of a
-frame's first block at least 3,000 cycles before its strobe.
+frame's first block at least 3,000 cycles before its strobe. The rules do
+not bound the grants of later regions, so a later region granted too late
+for its blocks to be written in time stalls the frame, and the stall counts
+in ``MISSED``.
 
 Registers
 ---------
@@ -907,7 +948,7 @@ edge that ends every even cycle.
    :header-rows: 1
 
    * - event
-     - top register
+     - top register or unmapped address
      - carrier register
    * - address (and write data) handshake
      - 0
@@ -930,9 +971,9 @@ edge that ends every even cycle.
      - 16
 
 So the response is valid at the fourth ``axil_aclk`` rising edge after the
-handshake for a top register, and at the sixth for a carrier register. A
-write always lands before its response is valid. No register changes when
-it is read.
+handshake for a top register or an unmapped address, and at the sixth for
+a carrier register. A write always lands before its response is valid. No
+register changes when it is read.
 
 An access to an address outside the map below gets SLVERR, and a read there
 returns 0. Unmapped are 0x010 to 0x01C, 0x0A0 to 0x0FC and 0x200 to 0xFFF,
@@ -1074,8 +1115,9 @@ that returns the value of that cycle or a later one sees it.
      - 8
    * - ``STATUS`` bits 2:0, down
      - the ``grant_credit[k]`` pulse that returns the region's credit
-     - -2, and q cycles earlier when q credits of the carrier wait ahead of
-       it in the top's queue (section Grants and regions)
+     - -2 when the carrier has no other ``grant_credit[k]`` pulse in cycle
+       -1, else free from -5 to -2, because the top queues at most 4 credits
+       of the carrier (section Grants and regions)
    * - ``FRAMES``, ``MISSED`` for a strobe
      - ``frame_strobe`` at the pin
      - 4
@@ -1137,8 +1179,7 @@ carrier register's write or clear at the edge that ends cycle 5.
      - the clear keeps the event of its own cycle, and the second event
        counts in the next cycle, so the counter reads 1 or 2
    * - a write to ``PAD_TIMEOUT`` while a timeout runs
-     - the running count is compared with the new value from the cycle in
-       which it lands, and the pad can start in the cycle after
+     - as section Packing gives for a new ``PAD_TIMEOUT`` value
    * - a packet credit pulse and a beat for one carrier whose count is 0
      - the beat is taken if it comes 2 cycles before the pulse or later,
        because the top counts the credit one cycle ahead of the pin, and

@@ -48,10 +48,10 @@ parasitics. Each names the run in `runs/` that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition in sign-off: setup WNS +4.2 ps at SS (`cfg_rdata[26]` output), met in every mode and corner, SIGNOFF PASS | carrier-eco-11 |
-| | | top in sign-off on the partition's views, after its ECO: setup WNS +1.9 ps at SS, +121.8 ps at TT, +178.6 ps at FF (top-eco-2); -42.7 ps at SS after the threshold-swap ECO alone (top-route-6); -318.0 ps at SS in the two-lane sign-off | top-eco-2, top-route-6, top-route-2 |
-| hold | 8 ps uncertainty | partition in sign-off: +6.6 ps at FF, met in every mode | carrier-eco-11 |
-| | | top in sign-off after its ECO: -5.4 ps at FF in func (4 endpoints), -8.1 ps at FF in shift and capture (17 endpoints); -1.5 ps in shift only in the first trial; -13.7 ps at FF before it (top-route-6) | top-eco-2, top-eco-1, top-route-6 |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | partition in sign-off (estimates: typical-only SRAM Liberty): setup WNS +4.2 ps at SS (`cfg_rdata[26]` output), met in every mode and corner, SIGNOFF PASS | carrier-eco-11 |
+| | | top in sign-off on the partition's views, after its ECO (every figure an estimate on the partition's abstract, at SS and FF also on the typical-only SRAM Liberty): setup WNS +1.9 ps at SS, +121.8 ps at TT, +178.6 ps at FF (top-eco-2); -42.7 ps at SS after the threshold-swap ECO alone (top-route-6); -318.0 ps at SS in the two-lane sign-off | top-eco-2, top-route-6, top-route-2 |
+| hold | 8 ps uncertainty | partition in sign-off (estimate: typical-only SRAM Liberty): +6.6 ps at FF, met in every mode | carrier-eco-11 |
+| | | top in sign-off after its ECO (estimates: the partition's abstract and the typical-only SRAM Liberty): -5.4 ps at FF in func (4 endpoints), -8.1 ps at FF in shift and capture (17 endpoints); -1.5 ps in shift only in the first trial; -13.7 ps at FF before it (top-route-6) | top-eco-2, top-eco-1, top-route-6 |
 | sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 at one lane, 1 GBd per carrier | bench-5 |
 | bench runs on the RTL | all pass | 9 of 9 | bench-5 |
 | coverage | 90% of lines and branches | 99.84% and 99.35% with the top's configuration, 99.51% and 98.34% with the partition's | bench-5, bench-2 |
@@ -71,7 +71,7 @@ parasitics. Each names the run in `runs/` that made it.
 | static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | in sign-off: partition 0.263% (VDD), 0.183% (VSS) after the ECO; top 1.61% (VDD), 1.78% (VSS) through via arrays of eight rows to the partitions' straps (6.757% and 6.562% in the two-lane top) | carrier-eco-11, top-route-6, top-route-2 |
 | capacitance against OpenRCX | within 5% overall, R and C within 10% per layer | partition, on the run that the table is fitted on: per layer 0.0%, placement 0.0%, global route +13.6% (make rc-correlation) | carrier-route-4, rc-correlation-1 |
 | | | top with the same table: placement -11.8%, global route -4.0%, M5 capacitance -28.3% (make rc-correlation-top) | top-route-2, rc-correlation-1 |
-| post-CTS and post-global-route slack | within 25 ps of sign-off's | partition -3.8 ps after the tree and -9.8 ps after global route against +4.2 ps in sign-off (8.0 and 14.0 ps); top -79.9 ps after the tree and -19.8 ps after global route against -42.7 ps (37.2 ps, over the limit, and 22.9 ps) (make slack-correlation) | carrier-eco-11, top-route-6 |
+| post-CTS and post-global-route slack | within 25 ps of sign-off's | setup at SS (estimates: typical-only SRAM Liberty): partition -3.8 ps after the tree and -9.8 ps after global route against +4.2 ps in sign-off (8.0 and 14.0 ps); top -79.9 ps after the tree and -19.8 ps after global route against -42.7 ps (37.2 ps, over the limit, and 22.9 ps) (make slack-correlation) | carrier-eco-11, top-route-6 |
 | scan shift through every chain | both levels | partition's eight chains at placement and routed; the top's ten chains through the eight partitions' routed netlists in the top after its ECO, three lock-up latches (make scan-sim-top SCAN_TOP_STAGE=eco) | carrier-route-4, top-route-6 |
 | power | none in the specification | partition 56.0 mW, top 458.6 mW with its eight partitions, on the bench's workload at TT | carrier-eco-11, top-route-6 |
 
