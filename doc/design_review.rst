@@ -12,8 +12,9 @@ it, R24 to R32 from a review of the one-lane plan against runs
 carrier-grt-3, carrier-grt-4, top-grt-6 and top-grt-7, R33 to R35 from
 the first routed one-lane partition, R36 from a reading of the
 interface specification alone against the RTL, R37 to R43 from the
-top's detailed routes and their sign-off, and R44 and R45 from the top's
-ECO. The bench runs are those of the top-level testbench, named by
+top's detailed routes and their sign-off, R44 and R45 from the top's
+ECO, and R46 to R49 from a reading of the AXI4-Lite slave and the
+hand-off against the interface specification and the AXI protocol. The bench runs are those of the top-level testbench, named by
 their ``+test`` argument. The status of each row follows the runs. The block
 has one mapper lane (``LANES`` = 1), so rows found at two lanes say how the
 bench covers them at one.
@@ -820,13 +821,14 @@ bench covers them at one.
        320 ps limit.
      - moderate
      - The ECO holds the nets that it changes to 150 ps in its estimate,
-       half the limit, and its last step swaps the driver of each pin
+       half the limit, and splits any of them with more than 24 loads
+       whatever its estimate. Its last step swaps the driver of each pin
        still over the limit on the extraction, and that driver's own
        driver, to SLVT, putting back any swap that leaves a hold miss.
      - sign-off's electrical check on the routed top
-     - open: in run top-eco-2 the estimate of that net stayed under
-       150 ps and the swaps changed nothing measurable; 1 pin at SS and
-       16 at FF are still over the limit
+     - open: in run top-eco-2, before the split by loads, the estimate of
+       that net stayed under 150 ps and 1 pin at SS and 16 at FF were
+       over the limit. The split has not yet run
    * - R45
      - The top's ECO repaired hold in the functional mode only, both
        corners and FF alone, and in run top-eco-1 a link in the AXI4-Lite
@@ -834,17 +836,63 @@ bench covers them at one.
        missed hold by 1.5 ps at FF in shift and capture, where test_mode
        gives those registers the core clock.
      - minor
-     - A shift step at FF alone puts a delay buffer in front of each
-       register that misses hold there by less than the 4 ps margin, on
-       paths between registers only, since the shift mode's port budgets
-       read about 9 ps tighter in the flow than in sign-off.
+     - A shift and a capture step at FF alone put a delay buffer in front
+       of each register pin that misses hold there by less than the 4 ps
+       margin, on paths between registers only. Both leave ``test_mode``
+       free, because OpenSTA passes no clock edge through a clock gate
+       whose SE is held at 1, and the bridge's read data sits behind such
+       a gate, so with ``test_mode`` at 1 the flow did not time that link.
      - sign-off's hold check in shift and capture on the routed top
-     - open: in run top-eco-2 the step read that link with more than its
-       margin and added nothing, while sign-off read -8.1 ps at FF on 17
-       endpoints
+     - open: in run top-eco-2, before ``test_mode`` was left free and the
+       capture step added, the shift step did not time that link, and
+       sign-off read -8.1 ps at FF on 17 endpoints. The change has not yet
+       run
+   * - R46
+     - The AXI4-Lite slave took a write whenever ``AWVALID`` and
+       ``WVALID`` were both high in ``IDLE``. A write offered at the edge
+       after the previous write's response overtook a read that had waited
+       since an earlier edge, against section Registers, and a master that
+       writes back to back starved its reads.
+     - moderate
+     - A flag, set at each edge where ``ARVALID`` is high and the write
+       valids are not both high, kept while ``ARVALID`` stays high and
+       cleared when the read is taken, gives that read priority.
+     - bench ``registers`` (both forms)
+     - fixed (run bench-5)
+   * - R47
+     - The slave raised its request at the edge that ends the ready cycle
+       without looking at the valids. A master reset that drops the valids
+       before that edge makes no handshake, yet the write was carried out.
+     - moderate
+     - ``WRITE_ACCEPT`` and ``READ_ACCEPT`` go back to ``IDLE`` when the
+       valids are low at that edge.
+     - bench ``registers`` (reset between edges and sampled at the edge,
+       writes and reads, top and carrier registers)
+     - fixed (run bench-5). The read form, a late ready after the reset,
+       did not show with a reset of minimum length
+   * - R48
+     - At power-up the slave can hold ``request`` high outside ``WAIT``
+       while its reset synchronizer has not yet passed the low level. The
+       bridge started that random access as soon as the hold flag fell,
+       before the slave was reset, and wrote a random value into a
+       register such as ``PAD_TIMEOUT`` or ``FRAME_LEN``.
+     - serious
+     - The hold flag clears ``request`` in every state of the slave.
+     - ``make axil-powerup`` (three forced start states) and its planted
+       fault
+     - fixed (run bench-5)
+   * - R49
+     - The hand-off SDCs were written on the layout before the ECO, whose
+       port registers and clock arrivals differ from the layout handed
+       off, so each port budget counted from another register.
+     - moderate
+     - ``make handoff`` writes each mode's SDC on the ECO's layout that is
+       handed off, and the SDC's header names it.
+     - ``make handoff``
+     - fixed in the flow; not yet run on a signed-off top
 
 Every row that a bench run covers also rests on the function checks of the
-RTL as frozen at one lane. The nine runs together reach 99.84% of its lines
-and 99.34% of its branches, against 90%, and catch 29 of 30 mutants over all
-modules and 19 of 20 in control logic. The two survivors, and the uncovered
-points, are explained in run bench-3.
+RTL at one lane. The nine runs together reach 99.84% of its lines
+and 99.35% of its branches, against 90%, and catch 29 of 30 mutants over all
+modules and 19 of 20 in control logic (run bench-5). The two survivors, and
+the uncovered points, are explained in run bench-3.

@@ -1332,23 +1332,28 @@ north row's encoder crossings 20 to 40 ps faster than the extraction. The
 10 ps margins stay until a top that meets setup measures them again.
 
 The top's timing ECO (``make top-eco``) works on the routed layout in
-five sessions. The first reads both corners on the routed extraction
+six sessions. The first reads both corners on the routed extraction
 and makes every change that needs new cells: a BUFx4 stage in front of
 a partition's clock driver, one at a time, until the partition's port
 inputs have 12 ps of setup at SS, since the top's tree clocks the
 partitions' registers about 58 ps before the registers' mean (design
 review R43); each port register clocked more than 45 ps from the mean
 moves to a leaf of its own gated branch that reaches its registers near
-the mean; the kit's slew repair; a mending pass that holds the nets it
-has changed to 150 ps in their placement estimate (R44) and every
+the mean and has a register within 10 um of it; the kit's slew repair; a
+mending pass that holds the nets it has changed to 150 ps in their
+placement estimate, and splits any of them with more than 24 loads
+whatever its estimate (R44), and every
 partition input pin to 300 ps (R42), by a buffer for the farther half of
 a net with eight loads or more, a larger buffer driver, a repeater
 halfway along a net longer than 80 um, or a buffer beside any other
-driver; then the kit's hold repair with a 4 ps margin. The second and
-third sessions read the fast corner alone, in the functional mode for
-the paths between ``clk`` and the AXI4-Lite clocks, which a session with
-both corners cannot time, and in the shift mode for the paths between
-registers (R45). Each session legalizes its new cells with every other
+driver; then the kit's hold repair with a 4 ps margin. The next three
+sessions read the fast corner alone, in the functional mode for the
+paths between ``clk`` and the AXI4-Lite clocks, which a session with
+both corners cannot time, and in the shift and the capture mode for the
+paths between registers (R45). The last two leave ``test_mode`` free,
+because OpenSTA passes no clock edge through a clock gate whose SE is
+held at 1, so the registers behind the gates would be untimed. Each
+session legalizes its new cells with every other
 cell held, and clears the wires of the nets that touch them. The
 partition's rewiring step then routes those nets, a session extracts the
 result, and the last session swaps cells to SLVT on that extraction for

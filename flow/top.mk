@@ -149,7 +149,7 @@ top-image: top-final
 
 # Timing ECO of the routed top, in a flow variant of its own: cells that
 # need new wires (eco_repair.tcl, both corners, then the fast corner alone
-# in the functional and the shift mode),
+# in the functional, the shift and the capture mode),
 # the rewiring of their nets (the partition's eco_wiring.tcl, whose result
 # is renamed), the extraction of the rewired layout, threshold swaps on it
 # (eco.tcl), then the finishing steps again on its result. The finishing
@@ -180,6 +180,8 @@ $(FLOW_BUILD)/top/stamps/eco.done: $(FLOW_BUILD)/top/stamps/eco.sum
 	  RUN_LOG_NAME_STEM=6_eco_crossing ECO_STEP=crossing
 	$(call flow_orfs,top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco_repair.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_shift ECO_STEP=shift
+	$(call flow_orfs,top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco_repair.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_capture ECO_STEP=capture
 	$(call flow_orfs,top) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco_wiring.tcl RUN_LOG_NAME_STEM=6_eco_wiring
 	mv $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_wired.odb

@@ -9,8 +9,10 @@
 #             paths between clk and the AXI4-Lite clocks, which a session
 #             with both corners cannot time; writes 6_eco_crossed
 #   shift     the fast corner alone in the shift mode, from 6_eco_crossed:
-#             a delay buffer in front of each register that misses hold
-#             there; writes 6_eco_placed
+#             a delay buffer in front of each register pin that misses hold
+#             there; writes 6_eco_shifted
+#   capture   the same in the capture mode, from 6_eco_shifted; writes
+#             6_eco_placed
 #   extract   extraction of the rewired layout 6_eco_wired
 # The rewiring between crossing and extract is flow/carrier/eco_wiring.tcl,
 # and the threshold swaps after extract are flow/top/eco.tcl.
@@ -40,7 +42,7 @@ if {$step eq "repair"} {
   load_design 6_final.odb 6_final.sdc
   set spef $results/6_final.spef
   set corners {slow fast}
-} elseif {$step in {crossing shift}} {
+} elseif {$step in {crossing shift capture}} {
   # Read the fast views alone. With both corners in one session the
   # divided axil_clk and the forwarded axil_aclk take the other corner's
   # latency up to their divider, so the repair step leaves their hold
@@ -55,7 +57,7 @@ if {$step eq "repair"} {
       [lsearch -all -inline -not -glob $::env(ADDITIONAL_LIBS) */dlfb_carrier_*] $partition_view] {
     read_liberty $library
   }
-  read_db $results/[dict get {crossing 6_eco_held shift 6_eco_crossed} $step].odb
+  read_db $results/[dict get {crossing 6_eco_held shift 6_eco_crossed capture 6_eco_shifted} $step].odb
   if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
     source $::env(LAYER_PARASITICS_FILE)
   } else {
@@ -105,8 +107,30 @@ read_extraction $spef $corners
 set ::clock_tree_built 1
 if {$step eq "crossing"} {
   set ::SIGNOFF_MODE func
-} elseif {$step eq "shift"} {
-  set ::SIGNOFF_MODE shift
+} elseif {$step in {shift capture}} {
+  set ::SIGNOFF_MODE $step
+}
+# Leave test_mode free in the test modes. OpenSTA passes no clock edge
+# through a clock gate whose SE is held at 1, so the registers behind the
+# gates were untimed here, among them the bridge's read data, whose scan
+# link and data path into axil_rdata[7] sign-off read at -8.1 ps at FF in
+# shift and capture (run top-eco-2). Free, it also times the paths that
+# test_mode at 1 would remove, which only adds checks.
+if {$step in {shift capture}} {
+  rename set_case_analysis eco_set_case_analysis
+  proc set_case_analysis {value objects} {
+    set kept {}
+    foreach object $objects {
+      if {[get_full_name $object] eq "test_mode" && $value == 1} {
+        puts "eco_repair: test_mode left free"
+        continue
+      }
+      lappend kept $object
+    }
+    if {[llength $kept]} {
+      eco_set_case_analysis $value $kept
+    }
+  }
 }
 source $::env(TOP_SDC)
 if {$step eq "repair"} {
@@ -561,13 +585,9 @@ if {$step eq "crossing"} {
   }
   set margin 0
 }
-if {$step eq "shift"} {
-  # In the shift mode, test_mode holds the clock gates' SE pins at 1, where
-  # OpenSTA passes no rising edge, so the gated registers drop out of the
-  # mean and the port budgets read about 9 ps tighter here than in
-  # sign-off, which times them (run top-grt-20). Only the paths between
-  # registers are mended, each with a delay buffer in front of its
-  # endpoint, up to four rounds.
+if {$step in {shift capture}} {
+  # Mend the paths between registers alone, each with a delay buffer in
+  # front of its endpoint, up to four rounds
   set hold_cell [lindex [get_lib_cells */$::env(TOP_ECO_HOLD_CELL)] 0]
   set inserted 0
   for {set round 1} {$round <= 4} {incr round} {
@@ -589,11 +609,11 @@ if {$step eq "shift"} {
         -buffer_name eco_hold -net_name eco_hold_net
       est::estimate_parasitic_net [get_nets -of_objects $end]
       incr inserted
-      puts [format "eco_repair: shift round %d, delay buffer in front of %s (%.1f ps)" \
-        $round [get_full_name $end] $slack]
+      puts [format "eco_repair: %s round %d, delay buffer in front of %s (%.1f ps)" \
+        $step $round [get_full_name $end] $slack]
     }
   }
-  puts "eco_repair: $inserted delay buffers in the shift mode"
+  puts "eco_repair: $inserted delay buffers in the $step mode"
 } else {
   repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $margin -verbose
 }
@@ -660,6 +680,6 @@ global_route -end_incremental
 
 # Save with the routed layout's constraints, since this session's slew
 # limit and mode are its own
-set output [dict get {repair 6_eco_held crossing 6_eco_crossed shift 6_eco_placed} $step]
+set output [dict get {repair 6_eco_held crossing 6_eco_crossed shift 6_eco_shifted capture 6_eco_placed} $step]
 orfs_write_db $results/$output.odb
 file copy -force $results/6_final.sdc $results/$output.sdc

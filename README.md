@@ -110,7 +110,7 @@ Other targets:
 | `make carrier-report` | cells per module, threshold mix, placed timing and a picture |
 | `make carrier-abstract` | the partition's LEF and its slow, typical and fast Liberty, from the ECO's layout |
 | `make top-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final`, `top-report` | the same for the top |
-| `make top-eco` | timing ECO on the finished top from its own extraction, in the flow variant `eco`: clock stages in front of the partitions, port registers moved to leaves near the mean, slew and hold repair with new cells (both corners, then FF alone in the functional and the shift mode), a reroute of the changed nets, then threshold swaps for setup, slew and hold on the rewired layout's extraction; its layout is the one that sign-off and the hand-off take |
+| `make top-eco` | timing ECO on the finished top from its own extraction, in the flow variant `eco`: clock stages in front of the partitions, port registers moved to leaves near the mean, slew and hold repair with new cells (both corners, then FF alone in the functional, the shift and the capture mode), a reroute of the changed nets, then threshold swaps for setup, slew and hold on the rewired layout's extraction; its layout is the one that sign-off and the hand-off take |
 | `make function` | `signoff` lock, design, bench, coverage and mutant checks |
 | `make signoff` | every level to GDS, `signoff` on each, and the project checks below (use `make -k`) |
 | `make scan-sim`, `scan-sim-top`, `four-state`, `axil-powerup` | the scan shift simulations of the partition and of the top with its partitions, the four-state simulation and the AXI4-Lite power-up simulation; the top's chain trace also rejects a change of clock branch without a lock-up latch, and a latch clocked on neither branch (`scan-lockup-fault`) |
