@@ -30,8 +30,12 @@ slew limit by up to 17 ps. The first trial of that ECO (run top-eco-1)
 was closer: hold missed only in shift, by 1.5 ps, and every clock item
 was met.
 
-The RTL is frozen at commit d82a46c, with one mapper lane per carrier and
-partitions of 126.576 x 160.380 um. The first freeze (commit bd6e565, two
+The RTL was frozen at commit d82a46c, with one mapper lane per carrier and
+partitions of 126.576 x 160.380 um. The top's AXI4-Lite slave changed after
+that freeze, at commit cd677c6 (design review R46 to R48), so the top's
+layouts of runs top-route-6, top-eco-1 and top-eco-2 predate its RTL, and
+their figures above and below describe the top as it was. The partition's
+RTL has not changed. The first freeze (commit bd6e565, two
 lanes, a 553.392 x 368.820 um die) is the outline ceiling. `make signoff`
 has not yet been run from a clean checkout as one command, so no release
 has been made. The history of both levels is in the run table (Runs), the
