@@ -8,6 +8,15 @@ SIGNOFF ?= signoff
 
 all: carrier-place top-synth
 
+# Check the final layouts when the goal is signoff. Set here rather than as
+# target variables, since make expands a prerequisite such as
+# top-$(SLVT_TOP_STAGE) with the global value.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+SLVT_CARRIER_STAGE := eco
+SLVT_TOP_STAGE := eco
+SCAN_TOP_STAGE := eco
+endif
+
 # Flow stages of both levels
 include flow/flow.mk
 include flow/top.mk
@@ -51,9 +60,6 @@ check-floorplan-fault: carrier-place
 # Every level to GDS, the sign-off command on each, and the project's own
 # checks on the results. Run it with make -k to see every failure.
 .PHONY: signoff signoff-carrier signoff-top
-signoff: SLVT_CARRIER_STAGE = eco
-signoff: SLVT_TOP_STAGE = eco
-signoff: SCAN_TOP_STAGE = eco
 signoff: signoff-carrier signoff-top slvt-share channels strobe-latency flat-timing \
   rc-correlation rc-correlation-top slack-correlation scan-sim scan-sim-top four-state axil-powerup
 
@@ -62,6 +68,12 @@ signoff-carrier: carrier-eco
 
 signoff-top: top-eco signoff-carrier
 	$(SIGNOFF) run signoff/dlfb_top.toml -j $(THREADS) --out build/signoff/dlfb_top
+
+# Run the checks that read both levels' sign-off and final layouts after
+# them, so that make -j keeps the order
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+flat-timing rc-correlation rc-correlation-top slack-correlation: | signoff-top
+endif
 
 # Everything that runs on each landing
 ci: function early-carrier early-top check-floorplan check-floorplan-fault scan-sim scan-sim-fault \
