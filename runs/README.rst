@@ -724,3 +724,12 @@ the routed layout.
      - (not run)
      - 0 router violations after iteration 4; routing, LVS, DRC and IR pass; clock slew 98.4 ps at TT on 3 pins; 1 pin over the slew limit at SS, 16 at FF
      - 203,485 die, 415 cells added by the ECO
+   * - rebuild-1
+     - both levels
+     - from an empty build folder: the partition to sign-off, the top with the new AXI4-Lite slave through its tree and into global route (stopped there)
+     - partition +4.2 (SS) in sign-off; top -89.3 (SS) after the tree, flow's reading
+     - partition 0.0
+     - partition +6.6 (FF)
+     - (top not routed)
+     - partition as carrier-eco-11
+     - partition SIGNOFF PASS, the same figures as carrier-eco-11

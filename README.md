@@ -16,7 +16,8 @@ at the slow corner, as eight copies of one hardened carrier partition
 
 The partition `dlfb_carrier` is signed off: `signoff` gives SIGNOFF PASS
 on its layout after the timing ECO (run carrier-eco-11, setup +4.2 ps at
-SS, hold +6.6 ps at FF, IR drop 0.263%). The top `dlfb_top` is not signed
+SS, hold +6.6 ps at FF, IR drop 0.263%), and a rebuild from an empty build
+folder repeated that layout and its figures exactly (run rebuild-1). The top `dlfb_top` is not signed
 off, so the design is not. Its flow runs from synthesis to GDS with a
 timing ECO that adds cells on the routed layout and routes their nets
 again (`make top-eco`). On the routed top of run top-route-6 that ECO
