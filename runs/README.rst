@@ -726,8 +726,8 @@ the routed layout.
      - 203,485 die, 415 cells added by the ECO
    * - rebuild-1
      - both levels
-     - from an empty build folder: the partition to sign-off, the top with the new AXI4-Lite slave through its tree and into global route (stopped there)
-     - partition +4.2 (SS) in sign-off; top -89.3 (SS) after the tree, flow's reading
+     - from an empty build folder: the partition to sign-off, the top with the new AXI4-Lite slave through global route and into detailed route (stopped there)
+     - partition +4.2 (SS) in sign-off; top -89.3 (SS) after the tree and -10.1 (SS) at global route, flow's reading
      - partition 0.0
      - partition +6.6 (FF)
      - (top not routed)

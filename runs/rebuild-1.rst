@@ -5,8 +5,8 @@ The build folder was empty, so ``make carrier-abstract`` and then
 ``make -k -j2 signoff THREADS=4`` took both levels from the committed files,
 at the flow's pinned eight routing threads, on the RTL of commit cd677c6
 (the partition's RTL as frozen, the top's slave changed) and the flow of
-commit 26df6c9. The run was stopped in the top's global route, so it made
-no top layout and no top sign-off.
+commit 26df6c9. The run was stopped in the top's detailed route, so it
+made no top layout and no top sign-off.
 
 Partition
 ---------
@@ -31,8 +31,8 @@ carrier-eco-11, since the layout is the same.
 Top
 ---
 
-The top was synthesized, floorplanned, placed and given its tree with the
-new slave, and its global route had begun its repairs when the run was
+The top was synthesized, floorplanned, placed, given its tree and globally
+routed with the new slave. Its detailed route was running when the run was
 stopped::
 
     top-place: done in 489 s
@@ -40,9 +40,13 @@ stopped::
     post_cts: after repair: slow setup WNS -89.3 TNS -1385.2, hold WNS 0.0 (worst 12.6) ps
     post_grt: partitions balanced: slow setup WNS -14.3 TNS -106.3, hold WNS -21.0 ps
     post_grt: after design repair: slow setup WNS -21.2 TNS -114.3, hold WNS -40.4 ps
+    post_grt: after repair: slow setup WNS -10.1 TNS -51.2, hold WNS 0.0 (worst 10.3) ps
+    post_grt: after repair: fast hold WNS 0.0 (worst 2.3) ps
+    grt_crossing_hold: func, after repair: hold WNS 0.0 (worst 0.7) ps
+    top-grt: done in 2698 s
 
 These are the flow's own readings on estimated wires, in the range of run
-top-route-6 (-80.1 ps after the tree). The shift and capture ECO steps
+top-route-6 (-80.1 ps after the tree, -22.0 ps at global route). The shift and capture ECO steps
 with ``test_mode`` free, the leaf distance limit and the split by loads of
 the top's ECO have not yet run.
 
@@ -56,5 +60,5 @@ Failed or not run
   sign-off of both levels. A serial ``make -k signoff`` was not affected.
 - ``rc-correlation`` failed on the partition as its pending row gives
   (global route over the 5% limit).
-- The top's route, finishing, ECO and sign-off, the hand-off and the
-  top's project checks did not run.
+- The top's detailed route did not finish. Its finishing, ECO and
+  sign-off, the hand-off and the top's project checks did not run.
