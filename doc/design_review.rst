@@ -849,16 +849,22 @@ bench covers them at one.
        run
    * - R46
      - The AXI4-Lite slave took a write whenever ``AWVALID`` and
-       ``WVALID`` were both high in ``IDLE``. A write offered at the edge
-       after the previous write's response overtook a read that had waited
-       since an earlier edge, against section Registers, and a master that
+       ``WVALID`` were both high in ``IDLE``, so a write overtook a read
+       that had waited since an earlier edge, against section Registers:
+       one offered at the edge after the previous write's response, one
+       offered right after the previous write's handshake, and one offered
+       after a core reset had dropped the read's offer. A master that
        writes back to back starved its reads.
      - moderate
-     - A flag, set at each edge where ``ARVALID`` is high and the write
-       valids are not both high, kept while ``ARVALID`` stays high and
-       cleared when the read is taken, gives that read priority.
-     - bench ``registers`` (both forms)
-     - fixed (run bench-5)
+     - A flag gives such a read priority. It is set at each edge where
+       ``ARVALID`` is high and the write valids are not both high, and at
+       the edge of a write's handshake while ``ARVALID`` is high, kept
+       while ``ARVALID`` stays high, and cleared only at the read's
+       handshake.
+     - bench ``registers`` (a write offered after the previous write's
+       response, alone and with the read; writes offered back to back; a
+       read with its ready high when a core reset stops ``axil_aclk``)
+     - fixed (run bench-6)
    * - R47
      - The slave raised its request at the edge that ends the ready cycle
        without looking at the valids. A master reset that drops the valids

@@ -2585,6 +2585,7 @@ module dlfb_tb;
     end
 
     registers_read_priority();
+    registers_read_before_back_to_back_writes();
     registers_reset_in_ready_cycle();
 
     // two writes to one register in a row, then a read
@@ -2623,6 +2624,7 @@ module dlfb_tb;
     min_core_reset();
     wait_cycles(20);
     check_reset_values();
+    registers_read_caught_by_core_reset();
     registers_back_to_back();
   endtask
 
@@ -2685,6 +2687,261 @@ module dlfb_tb;
     end
     reg_write(REG_FRAME_LEN, frame_len_kept, 4'hF);
     reg_write(carrier_register(2, CREG_PAD_TIMEOUT), pad_timeout_kept, 4'hF);
+  endtask
+
+  // AXI4-Lite master stepped on the core clock, for accesses whose valids change at chosen edges.
+  // The bench samples the slave after every falling edge of clk; an axil_aclk edge rose in between
+  // where axil_aclk was low at the sample before and is high now, and a handshake was made there
+  // where the valid was high and the ready high at the sample before.
+  typedef struct {
+    bit aclk_low;
+    bit write_ready;
+    bit read_ready;
+    bit write_response;
+    bit read_response;
+    logic [31:0] rdata;
+  } axil_sample_t;
+
+  function automatic axil_sample_t axil_sample();
+    axil_sample_t sample;
+    sample.aclk_low = axil_aclk === 1'b0;
+    sample.write_ready = axil_awready === 1'b1 && axil_wready === 1'b1;
+    sample.read_ready = axil_arready === 1'b1;
+    sample.write_response = axil_bvalid === 1'b1;
+    sample.read_response = axil_rvalid === 1'b1;
+    sample.rdata = axil_rdata;
+    return sample;
+  endfunction
+
+  // Writes offered back to back (interface specification, Registers; the AMBA AXI protocol lets a
+  // master present its next write in the cycle after the previous write's handshake): W1 and a read
+  // R of FRAME_LEN[0] are offered at one edge, and W2 and W3 each right after the previous write's
+  // handshake, so that the write valids are high at every edge. The write valids sampled at W1's
+  // handshake belong to W1, so R was sampled first: it must be taken after W1 and before W2, and
+  // return 1.
+  task automatic registers_read_before_back_to_back_writes();
+    logic [31:0] kept;
+    logic [31:0] read_value;
+    logic [31:0] values [3];
+    axil_sample_t prior;
+    int writes_taken;
+    int writes_answered;
+    int writes_before_read;
+    bit read_taken;
+    bit read_answered;
+    int waited;
+    values = '{32'h1, 32'h2, 32'h3};
+    reg_read(REG_FRAME_LEN, kept);
+    $display("[%0d] registers: a read offered with the first of three back-to-back writes", cycle);
+    @(negedge axil_aclk);
+    axil_awaddr <= REG_FRAME_LEN;
+    axil_wdata <= values[0];
+    axil_wstrb <= 4'hF;
+    axil_awvalid <= 1'b1;
+    axil_wvalid <= 1'b1;
+    axil_bready <= 1'b1;
+    axil_araddr <= REG_FRAME_LEN;
+    axil_arvalid <= 1'b1;
+    axil_rready <= 1'b1;
+    writes_taken = 0;
+    writes_answered = 0;
+    writes_before_read = -1;
+    read_taken = 0;
+    read_answered = 0;
+    read_value = 'x;
+    waited = 0;
+    @(negedge clk);
+    #(settle_ns);
+    prior = axil_sample();
+    while (!(read_answered && writes_answered == 3) && waited < 4000) begin
+      @(negedge clk);
+      #(settle_ns);
+      if (prior.aclk_low && axil_aclk === 1'b1) begin
+        if (axil_arvalid && prior.read_ready) begin
+          read_taken = 1;
+          writes_before_read = writes_taken;
+          axil_arvalid = 1'b0;
+        end
+        if (axil_awvalid && axil_wvalid && prior.write_ready) begin
+          writes_taken++;
+          if (writes_taken < 3) begin
+            axil_wdata = values[writes_taken];
+          end else begin
+            axil_awvalid = 1'b0;
+            axil_wvalid = 1'b0;
+          end
+        end
+        if (axil_bready && prior.write_response) begin
+          writes_answered++;
+        end
+        if (axil_rready && prior.read_response && read_taken) begin
+          read_answered = 1;
+          read_value = prior.rdata;
+          axil_rready = 1'b0;
+        end
+      end
+      prior = axil_sample();
+      waited++;
+    end
+    axil_drop_write();
+    axil_drop_read();
+    if (!(read_answered && writes_answered == 3)) begin
+      fail($sformatf("back-to-back writes: %0d of 3 writes and %0d of 1 read answered", writes_answered,
+                     read_answered));
+    end
+    if (writes_before_read != 1 || read_value !== values[0]) begin
+      fail($sformatf("back-to-back writes: the read was taken after %0d writes and returned %08h, expected after 1 and %08h",
+                     writes_before_read, read_value, values[0]));
+    end
+    reg_check(REG_FRAME_LEN, values[2], "FRAME_LEN[0] after back-to-back writes");
+    reg_write(REG_FRAME_LEN, kept, 4'hF);
+  endtask
+
+  // A read whose ready was high when a core reset stopped axil_aclk is dropped at the first edge
+  // after the reset and taken as a new access: its ready rises at the edge that ends cycle 7 after
+  // the pin rises and its handshake is at the edge that ends cycle 9 (interface specification,
+  // Clocks and resets, Core reset against an AXI4-Lite access). A write of the same register that
+  // the master presents after the first edge after the reset is sampled later, so the read goes
+  // first and returns the reset value, and the write follows the read's response (section
+  // Registers). The read is offered at a sweep of cycles after the reset pin falls, and the cases in
+  // which its ready was high while axil_aclk stood stopped are checked.
+  task automatic registers_read_caught_by_core_reset();
+    for (int form = 0; form < 2; form++) begin
+      int caught;
+      logic [11:0] address;
+      logic [31:0] reset_value;
+      string name;
+      caught = 0;
+      address = form == 0 ? REG_FRAME_LEN + 12'h8 : carrier_register(3, CREG_PAD_TIMEOUT);
+      reset_value = form == 0 ? 32'h0 : PAD_TIMEOUT_RESET;
+      name = form == 0 ? "FRAME_LEN[2]" : "PAD_TIMEOUT[3]";
+      $display("[%0d] registers: a read of %s caught with its ready high by rst_n, then a write", cycle, name);
+      for (int offset = 0; offset < 8; offset++) begin
+        axil_sample_t prior;
+        logic [31:0] read_value;
+        longint rise_cycle;
+        longint read_cycle;
+        int step;
+        int length;
+        int first_edge;
+        bit write_offered;
+        bit write_taken;
+        bit write_answered;
+        bit read_taken;
+        bit read_answered;
+        bit taken_in_reset;
+        bit ready_in_reset;
+        bit written_before_read;
+        length = 8 + form;
+        reg_write(address, 32'h55, 4'hF);
+        @(negedge axil_aclk);
+        write_offered = 0;
+        write_taken = 0;
+        write_answered = 0;
+        read_taken = 0;
+        read_answered = 0;
+        taken_in_reset = 0;
+        ready_in_reset = 0;
+        written_before_read = 0;
+        read_value = 'x;
+        rise_cycle = -1;
+        read_cycle = -1;
+        first_edge = 0;
+        step = 0;
+        #(settle_ns);
+        prior = axil_sample();
+        while (!(read_answered && write_answered) && step < 4000) begin
+          @(negedge clk);
+          step++;
+          if (step == 1) begin
+            rst_n = 1'b0;
+          end
+          if (step == 1 + length) begin
+            rst_n = 1'b1;
+          end
+          #(settle_ns);
+          if (step == 1 + length) begin
+            rise_cycle = cycle;
+          end
+          if (prior.aclk_low && axil_aclk === 1'b1) begin
+            if (rise_cycle >= 0 && cycle > rise_cycle) begin
+              first_edge++;
+            end
+            if (axil_arvalid && prior.read_ready) begin
+              read_taken = 1;
+              read_cycle = cycle;
+              taken_in_reset = rise_cycle < 0;
+              written_before_read = write_taken;
+              axil_arvalid = 1'b0;
+            end
+            if (axil_awvalid && axil_wvalid && prior.write_ready) begin
+              write_taken = 1;
+              axil_awvalid = 1'b0;
+              axil_wvalid = 1'b0;
+            end
+            if (axil_bready && prior.write_response) begin
+              write_answered = 1;
+              axil_bready = 1'b0;
+            end
+            if (axil_rready && prior.read_response && read_taken) begin
+              read_answered = 1;
+              read_value = prior.rdata;
+              axil_rready = 1'b0;
+            end
+            // the write is presented after the first edge after the reset
+            if (first_edge == 1 && !write_offered) begin
+              write_offered = 1;
+              axil_awaddr = address;
+              axil_wdata = 32'h33;
+              axil_wstrb = 4'hF;
+              axil_awvalid = 1'b1;
+              axil_wvalid = 1'b1;
+              axil_bready = 1'b1;
+            end
+          end
+          // the read is offered offset cycles after the reset pin falls
+          if (step == 1 + offset) begin
+            axil_araddr = address;
+            axil_arvalid = 1'b1;
+            axil_rready = 1'b1;
+          end
+          if (step > 1 && rise_cycle < 0 && !read_taken && axil_arready === 1'b1) begin
+            ready_in_reset = 1;
+          end
+          prior = axil_sample();
+        end
+        axil_drop_write();
+        axil_drop_read();
+        if (!(read_answered && write_answered)) begin
+          fail($sformatf("read caught by rst_n at offset %0d: read answered %0d, write answered %0d", offset,
+                         read_answered, write_answered));
+        end else if (!taken_in_reset) begin
+          // offered before the reset and not taken: first before the write, and with the reset value
+          if (ready_in_reset) begin
+            caught++;
+            // the pin rises in the cycle of rise_cycle + 1, so the edge that ends cycle N after it is
+            // seen at the sample of cycle rise_cycle + N + 1
+            if (read_cycle != rise_cycle + 10) begin
+              fail($sformatf("read of %s caught by rst_n at offset %0d: handshake at the edge that ends cycle %0d after the pin rose, expected 9",
+                             name, offset, read_cycle - rise_cycle - 1));
+            end
+          end
+          if (written_before_read) begin
+            fail($sformatf("read of %s offered in rst_n at offset %0d was taken after the write", name, offset));
+          end
+          if (read_value !== reset_value) begin
+            fail($sformatf("read of %s caught by rst_n at offset %0d returned %08h, expected the reset value %08h",
+                           name, offset, read_value, reset_value));
+          end
+        end
+        wait_cycles(20);
+        reg_check(address, 32'h33, $sformatf("%s after the write that followed the read", name));
+        reg_write(address, reset_value, 4'hF);
+      end
+      if (caught == 0) begin
+        fail($sformatf("bench: no reset of the sweep caught the read of %s with its ready high", name));
+      end
+    end
   endtask
 
   // The master's AXI4-Lite reset falls in the cycle in which the slave's readies are high and the

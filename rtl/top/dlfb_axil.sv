@@ -97,16 +97,18 @@ module dlfb_axil
   assign axil_wready = write_ready && !core_hold && axil_rst_n;
   assign axil_arready = read_ready && !core_hold && axil_rst_n;
 
-  // A read sampled at an earlier edge than the write valids goes first:
-  // the flag is set at each edge where ARVALID is high and AWVALID and
-  // WVALID are not both high, kept while ARVALID stays high, and cleared
-  // when the read is taken.
+  // A read sampled at an earlier edge than the write valids goes first.
+  // The flag is set at each edge where ARVALID is high and AWVALID and
+  // WVALID are not both high, and at the edge of a write's handshake while
+  // ARVALID is high, since the write valids sampled there belong to the
+  // write being taken. It is kept while ARVALID stays high and cleared only
+  // at the read's handshake, so a read that a core reset dropped keeps it.
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
       read_first <= 1'b0;
-    end else if (!axil_arvalid || state == READ_ACCEPT) begin
+    end else if (!axil_arvalid || (state == READ_ACCEPT && !core_hold)) begin
       read_first <= 1'b0;
-    end else if (!(axil_awvalid && axil_wvalid)) begin
+    end else if (!(axil_awvalid && axil_wvalid) || (state == WRITE_ACCEPT && !core_hold)) begin
       read_first <= 1'b1;
     end
   end
