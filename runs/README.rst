@@ -355,6 +355,15 @@ the routed layout.
      -
      -
      - 9 of 9 runs pass, 1000 symbols per lane per 1,000 cycles, 99.84% of lines and 99.35% of branches, 29 of 30 and 19 of 20 mutants
+   * - bench-6
+     - top RTL, one lane
+     - bench, coverage, mutants, with the AXI4-Lite read priority checked for back-to-back writes and for a read caught by a core reset
+     -
+     -
+     -
+     -
+     -
+     - 9 of 9 runs pass, 1000 symbols per lane per 1,000 cycles, 99.84% of lines and 99.35% of branches, 29 of 30 and 19 of 20 mutants
    * - top-grt-6
      - top
      - synthesis, floorplan, placement, clock tree and global route on the one-lane views of carrier-grt-2, receive port buffers at their pins, column clock feeds down the upright channels, rx_clk trunk to stage 2 with equal arms
