@@ -147,6 +147,12 @@ top-image: top-final
 	$(call flow_orfs,top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/save_image.tcl \
 	  RUN_LOG_NAME_STEM=6_image REPORT_STAGE=6_final QT_QPA_PLATFORM=offscreen
 
+# Picture of the top after its timing ECO, the layout that sign-off reads
+.PHONY: top-eco-image
+top-eco-image: top-eco
+	$(call flow_orfs,top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/save_image.tcl \
+	  RUN_LOG_NAME_STEM=6_image REPORT_STAGE=6_final QT_QPA_PLATFORM=offscreen
+
 # Timing ECO of the routed top, in a flow variant of its own: cells that
 # need new wires (eco_repair.tcl, both corners, then the fast corner alone
 # in the functional, the shift and the capture mode),
