@@ -156,8 +156,8 @@ top-eco-image: top-eco
 # Timing ECO of the routed top, in a flow variant of its own: cells that
 # need new wires (eco_repair.tcl, both corners, then the fast corner alone
 # in the functional, the shift and the capture mode),
-# the rewiring of their nets (the partition's eco_wiring.tcl, whose result
-# is renamed), the extraction of the rewired layout, threshold swaps on it
+# the rewiring of their nets (eco_wiring.tcl, in a new session for each
+# cell without pin access that stops the route; its result is renamed), the extraction of the rewired layout, threshold swaps on it
 # (eco.tcl), then the finishing steps again on its result. The finishing
 # steps copy 6_final.sdc from 5_route.sdc, so the base's 6_final.sdc, itself
 # such a copy, is put in its place.
@@ -168,7 +168,7 @@ top-eco: $(FLOW_BUILD)/top/stamps/eco.done
 
 $(FLOW_BUILD)/top/stamps/eco.sum: flow-force $(FLOW_BUILD)/top/stamps/final.done
 	$(call flow_sum,$(top_inputs) flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/eco_config.mk \
-	  flow/carrier/eco_wiring.tcl flow/carrier/vt_swap.tcl flow/top/repair.sdc \
+	  flow/top/eco_wiring.tcl flow/carrier/vt_swap.tcl flow/top/repair.sdc \
 	  flow/top/report_slack.tcl $(top_final_inputs) \
 	  $(call flow_results,top)/6_final.odb $(call flow_results,top)/6_final.spef \
 	  $(call flow_reports,top)/5_route_drc.rpt)
@@ -188,8 +188,14 @@ $(FLOW_BUILD)/top/stamps/eco.done: $(FLOW_BUILD)/top/stamps/eco.sum
 	  RUN_LOG_NAME_STEM=6_eco_shift ECO_STEP=shift
 	$(call flow_orfs,top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco_repair.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_capture ECO_STEP=capture
-	$(call flow_orfs,top) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/carrier/eco_wiring.tcl RUN_LOG_NAME_STEM=6_eco_wiring
+	set -e; for attempt in 1 2 3 4 5; do \
+	  rm -f $(TOP_ECO_RESULTS)/6_eco_wiring.retry; \
+	  if $(call flow_orfs,top) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
+	      RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco_wiring.tcl RUN_LOG_NAME_STEM=6_eco_wiring_$$attempt; then \
+	    break; \
+	  fi; \
+	  if ! test -f $(TOP_ECO_RESULTS)/6_eco_wiring.retry || test $$attempt -ge 5; then exit 1; fi; \
+	done
 	mv $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_wired.odb
 	mv $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_wired.sdc
 	$(call flow_orfs,top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco_repair.tcl \

@@ -43,3 +43,7 @@ export TOP_ECO_SPLIT_FANOUT = 24
 # Delay buffer that the shift mode's hold repair puts in front of a
 # register, the cell that the kit's hold repair uses here
 export TOP_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+
+# Worst setup paths at SS that the ECO may take around a buffer tree of a
+# net with more than TOP_ECO_SPLIT_FANOUT loads
+export TOP_ECO_BYPASS_PATHS = 20

@@ -257,6 +257,93 @@ if {$step eq "repair"} {
   }
   report_corner_slack "eco_repair: after the partition clock stages"
 
+  # Estimate the nets of every cell that the ECO added
+  proc estimate_new_nets {} {
+    foreach inst [$::block getInsts] {
+      if {[dict exists $::before [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          est::estimate_parasitic_net [sta::find_net [$net getName]]
+        }
+      }
+    }
+  }
+  # Speed up the clock branches that reach port registers late. In run
+  # top-eco-3 the tree clocked the strip's broadcast registers behind
+  # u_pkt_in/u_broadcast_gate 47 to 85 ps after the port registers' mean
+  # (973 ps at SS), on chains of about eleven LVT buffers below the gate,
+  # and no leaf near the mean lay within reach of any of those 524
+  # registers. The buffers and inverters between such a register and the
+  # first cell above it that is neither (its clock gate or the root) are
+  # swapped to SLVT: the same footprint, so no wire changes. Registers on
+  # the same branch that are not port registers move with it, and the
+  # hold repair below mends the paths that the earlier edge makes short.
+  proc clock_arrival_times {} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+      if {![dict exists $corners slow]} continue
+      dict set times [[sta::sta_to_db_inst [$pin instance]] getName] \
+        [sta::time_sta_ui [dict get $corners slow]]
+    }
+    return $times
+  }
+  set inputs [all_inputs -no_clocks]
+  set port_registers {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+  }
+  proc port_mean {times} {
+    set sum 0.0
+    set count 0
+    dict for {name time} $times {
+      if {[dict exists $::port_registers $name]} {
+        set sum [expr {$sum + $time}]
+        incr count
+      }
+    }
+    expr {$sum / $count}
+  }
+  set times [clock_arrival_times]
+  set mean [port_mean $times]
+  set swapped_clock {}
+  dict for {name time} $times {
+    if {![dict exists $port_registers $name] || $time <= $mean + $::env(TOP_ECO_PORT_SKEW)} continue
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV)} $master]} break
+      if {[regexp {^(.*)_(L|R)$} $master -> base] && ![dict exists $swapped_clock [$inst getName]]} {
+        set faster [$db findMaster ${base}_SL]
+        if {$faster ne "NULL"} {
+          $inst swapMaster $faster
+          dict set swapped_clock [$inst getName] $master
+        }
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  set new_times [clock_arrival_times]
+  set new_mean [port_mean $new_times]
+  set late_before 0
+  set late_after 0
+  dict for {name time} $times {
+    if {![dict exists $port_registers $name]} continue
+    if {$time > $mean + $::env(TOP_ECO_PORT_SKEW)} { incr late_before }
+    if {[dict get $new_times $name] > $new_mean + $::env(TOP_ECO_PORT_SKEW)} { incr late_after }
+  }
+  puts [format "eco_repair: %d clock buffers swapped to SLVT; port registers late by over %s ps: %d (mean %.1f ps) before, %d (mean %.1f ps) after" \
+    [dict size $swapped_clock] $::env(TOP_ECO_PORT_SKEW) $late_before $mean $late_after $new_mean]
+  report_corner_slack "eco_repair: after the clock branch swaps"
+
   # Move the port registers that the tree clocks later than the port
   # registers' mean by more than the limit allows, onto a leaf of the same
   # gated branch that reaches its registers near the mean. Arrivals are
@@ -346,6 +433,81 @@ if {$step eq "repair"} {
       [$own getName] $time $mean [$best getName] [ord::dbu_to_microns $best_distance]]
   }
   puts "eco_repair: $moved port registers moved to another clock leaf"
+
+  # Take the worst setup paths around the buffer trees of high-fanout nets.
+  # The worst path of run top-eco-3 (-164.7 ps at SS) ran from the core
+  # reset register u_rst_pipe/unit_rst_n through its net's five levels of
+  # buffers (135, 28, 68, 13 and 96 loads, 560 ps) into the clock divider
+  # u_clkdiv, which the tree clocks early. Where a failing path leaves a
+  # net of more than the split fanout and then runs through two or more
+  # buffers alone, its next pin is moved onto that net, behind a buffer
+  # beside the net's driver and, if far, a repeater halfway. A bypass that
+  # does not improve the endpoint's slack is reported.
+  proc path_points {path} {
+    lmap point [get_property $path points] {get_property $point pin}
+  }
+  set bypass_cell [lindex [get_lib_cells */$::env(TOP_ECO_SPLIT_CELL)] 0]
+  set bypassed 0
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count $::env(TOP_ECO_BYPASS_PATHS) \
+      -endpoint_path_count 1 -slack_max 0] {
+    set end [get_full_name [get_property $path endpoint]]
+    set slack [sta::time_sta_ui [get_property $path slack]]
+    set pins [path_points $path]
+    set source ""
+    set target ""
+    for {set i 0} {$i < [llength $pins]} {incr i} {
+      set pin [lindex $pins $i]
+      if {[get_property $pin direction] ne "output"} continue
+      set net [get_nets -of_objects $pin]
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      if {$loads <= $::env(TOP_ECO_SPLIT_FANOUT)} continue
+      # Count the buffers that follow alone on the path
+      set buffers 0
+      set j [expr {$i + 1}]
+      while {$j + 1 < [llength $pins]} {
+        set cell [get_cells -of_objects [lindex $pins $j]]
+        if {![regexp {^BUF} [get_property $cell ref_name]]} break
+        incr buffers
+        set j [expr {$j + 2}]
+      }
+      if {$buffers >= 2 && $j < [llength $pins]} {
+        set source $net
+        set target [lindex $pins $j]
+      }
+      break
+    }
+    if {$target eq ""} continue
+    set target_iterm [db_iterm $target]
+    set old_net [$target_iterm getNet]
+    set source_net [$block findNet [get_full_name $source]]
+    set driver [$source_net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [iterm_xy $driver] dx dy
+    lassign [iterm_xy $target_iterm] tx ty
+    $target_iterm disconnect
+    $target_iterm connect $source_net
+    insert_buffer -buffer_cell $bypass_cell -load_pins [list [get_full_name $target]] \
+      -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
+      -buffer_name eco_bypass -net_name eco_bypass_net
+    set distance [ord::dbu_to_microns [expr {abs($tx - $dx) + abs($ty - $dy)}]]
+    if {$distance > $::env(TOP_ECO_REPEAT_DISTANCE)} {
+      insert_buffer -buffer_cell $bypass_cell -load_pins [list [get_full_name $target]] \
+        -location [list [ord::dbu_to_microns [expr {($dx + $tx) / 2}]] [ord::dbu_to_microns [expr {($dy + $ty) / 2}]]] \
+        -buffer_name eco_bypass -net_name eco_bypass_net
+    }
+    lappend moved_nets $old_net $source_net
+    foreach net [list $old_net $source_net [$target_iterm getNet]] {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+    estimate_new_nets
+    set after [sta::time_sta_ui [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $end]] 0] slack]]
+    incr bypassed
+    puts [format "eco_repair: %s moved from %s onto %s (%.1f um from its driver), %s %.1f to %.1f ps at SS%s" \
+      [get_full_name $target] [$old_net getName] [$source_net getName] $distance $end $slack $after \
+      [expr {$after > $slack ? "" : ", no better"}]]
+  }
+  puts "eco_repair: $bypassed setup paths taken around a buffer tree"
+  report_corner_slack "eco_repair: after the bypasses"
 
   # Buffer the nets over the slew limit. The 10% margin covers the gap
   # between the estimate of a new net and its extraction.
@@ -448,18 +610,7 @@ if {$step eq "repair"} {
     est::estimate_parasitic_net $net
   }
 
-  # Estimate the nets of every cell that the ECO added
-  proc estimate_new_nets {} {
-    foreach inst [$::block getInsts] {
-      if {[dict exists $::before [$inst getName]]} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          est::estimate_parasitic_net [sta::find_net [$net getName]]
-        }
-      }
-    }
-  }
+
 
   # Find the nets first: a split moves loads, and with them violators, onto
   # a new net, which must not be mended again in the same pass
