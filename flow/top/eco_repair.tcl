@@ -447,14 +447,14 @@ if {$step eq "repair"} {
     lmap point [get_property $path points] {get_property $point pin}
   }
   set bypass_cell [lindex [get_lib_cells */$::env(TOP_ECO_SPLIT_CELL)] 0]
-  set bypassed 0
+  # Find every bypass first: a path found before a netlist change cannot be
+  # read after it (the kit stopped with signal 6 in a trial)
+  set bypasses {}
   foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count $::env(TOP_ECO_BYPASS_PATHS) \
       -endpoint_path_count 1 -slack_max 0] {
     set end [get_full_name [get_property $path endpoint]]
-    set slack [sta::time_sta_ui [get_property $path slack]]
+    set slack [get_property $path slack]
     set pins [path_points $path]
-    set source ""
-    set target ""
     for {set i 0} {$i < [llength $pins]} {incr i} {
       set pin [lindex $pins $i]
       if {[get_property $pin direction] ne "output"} continue
@@ -471,27 +471,32 @@ if {$step eq "repair"} {
         set j [expr {$j + 2}]
       }
       if {$buffers >= 2 && $j < [llength $pins]} {
-        set source $net
-        set target [lindex $pins $j]
+        set target [get_full_name [lindex $pins $j]]
+        if {![dict exists $bypasses $target]} {
+          dict set bypasses $target [list [get_full_name $net] $end $slack]
+        }
       }
       break
     }
-    if {$target eq ""} continue
-    set target_iterm [db_iterm $target]
+  }
+  set bypassed 0
+  dict for {target entry} $bypasses {
+    lassign $entry source end slack
+    set target_iterm [db_iterm [get_pins $target]]
     set old_net [$target_iterm getNet]
-    set source_net [$block findNet [get_full_name $source]]
+    set source_net [$block findNet $source]
+    if {$source_net eq "NULL" || [$source_net getFirstOutput] eq "NULL"} continue
     set driver [$source_net getFirstOutput]
-    if {$driver eq "NULL"} continue
     lassign [iterm_xy $driver] dx dy
     lassign [iterm_xy $target_iterm] tx ty
     $target_iterm disconnect
     $target_iterm connect $source_net
-    insert_buffer -buffer_cell $bypass_cell -load_pins [list [get_full_name $target]] \
+    insert_buffer -buffer_cell $bypass_cell -load_pins [list $target] \
       -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
       -buffer_name eco_bypass -net_name eco_bypass_net
     set distance [ord::dbu_to_microns [expr {abs($tx - $dx) + abs($ty - $dy)}]]
     if {$distance > $::env(TOP_ECO_REPEAT_DISTANCE)} {
-      insert_buffer -buffer_cell $bypass_cell -load_pins [list [get_full_name $target]] \
+      insert_buffer -buffer_cell $bypass_cell -load_pins [list $target] \
         -location [list [ord::dbu_to_microns [expr {($dx + $tx) / 2}]] [ord::dbu_to_microns [expr {($dy + $ty) / 2}]]] \
         -buffer_name eco_bypass -net_name eco_bypass_net
     }
@@ -500,10 +505,10 @@ if {$step eq "repair"} {
       est::estimate_parasitic_net [sta::find_net [$net getName]]
     }
     estimate_new_nets
-    set after [sta::time_sta_ui [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $end]] 0] slack]]
+    set after [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $end]] 0] slack]
     incr bypassed
     puts [format "eco_repair: %s moved from %s onto %s (%.1f um from its driver), %s %.1f to %.1f ps at SS%s" \
-      [get_full_name $target] [$old_net getName] [$source_net getName] $distance $end $slack $after \
+      $target [$old_net getName] $source $distance $end $slack $after \
       [expr {$after > $slack ? "" : ", no better"}]]
   }
   puts "eco_repair: $bypassed setup paths taken around a buffer tree"
