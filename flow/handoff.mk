@@ -52,9 +52,9 @@ handoff_carrier_files = \
   $(foreach corner,$(HANDOFF_CORNERS),dlfb_carrier_$(corner).lib $(handoff_abstract)/dlfb_carrier_$(corner).lib \
     carrier-abstract $(call handoff_commit,carrier,abstract))
 handoff_top_files = \
-  dlfb_top.gds $(handoff_top)/6_final.gds top-eco $(call handoff_commit,top,eco) \
-  dlfb_top.v $(handoff_top)/6_final.v top-eco $(call handoff_commit,top,eco) \
-  dlfb_top.spef $(handoff_top)/6_final.spef top-eco $(call handoff_commit,top,eco)
+  dlfb_top.gds $(handoff_top)/6_final.gds top-eco $(call handoff_commit,top,eco_fix) \
+  dlfb_top.v $(handoff_top)/6_final.v top-eco $(call handoff_commit,top,eco_fix) \
+  dlfb_top.spef $(handoff_top)/6_final.spef top-eco $(call handoff_commit,top,eco_fix)
 
 # Products of the technology set-up for the next blocks
 handoff_baseline = $(addprefix lists/,$(notdir $(wildcard $(FLOW_PLATFORM)/lists/*.txt))) \

@@ -164,7 +164,7 @@ top-eco-image: top-eco
 include flow/top/eco_config.mk
 TOP_ECO_RESULTS := $(call flow_results,top)/../eco
 .PHONY: top-eco
-top-eco: $(FLOW_BUILD)/top/stamps/eco.done
+top-eco: $(FLOW_BUILD)/top/stamps/eco_fix.done
 
 $(FLOW_BUILD)/top/stamps/eco.sum: flow-force $(FLOW_BUILD)/top/stamps/final.done
 	$(call flow_sum,$(top_inputs) flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/eco_config.mk \
@@ -204,5 +204,25 @@ $(FLOW_BUILD)/top/stamps/eco.done: $(FLOW_BUILD)/top/stamps/eco.sum
 	  TOP_ECO_SOURCE=6_eco_wired
 	$(call flow_orfs,top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	@echo "top-eco: done in $$(( $$(date +%s) - $$(cat $(@D)/eco.start) )) s"
+	@$(flow_commit)
+	@touch $@
+
+# Last ECO on the finished layout of the timing ECO: threshold swaps only
+# (eco_fix.tcl), one corner a session as sign-off times them, for the slew
+# and hold misses that the timing ECO's two-corner sessions leave; then the
+# finishing steps again. Its inputs are the script and the timing ECO's
+# own inputs, since it rewrites the timing ECO's final layout in place.
+$(FLOW_BUILD)/top/stamps/eco_fix.sum: flow-force $(FLOW_BUILD)/top/stamps/eco.done
+	$(call flow_sum,flow/top/eco_fix.tcl $(FLOW_BUILD)/top/stamps/eco.sum)
+
+$(FLOW_BUILD)/top/stamps/eco_fix.done: $(FLOW_BUILD)/top/stamps/eco_fix.sum
+	@echo "top-eco-fix: running"
+	@date +%s > $(@D)/eco_fix.start
+	for step in slew hold check; do \
+	  $(call flow_orfs,top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco_fix.tcl \
+	    RUN_LOG_NAME_STEM=6_fix_$$step FIX_STEP=$$step || exit 1; \
+	done
+	$(call flow_orfs,top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	@echo "top-eco-fix: done in $$(( $$(date +%s) - $$(cat $(@D)/eco_fix.start) )) s"
 	@$(flow_commit)
 	@touch $@
