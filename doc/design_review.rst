@@ -14,7 +14,8 @@ the first routed one-lane partition, R36 from a reading of the
 interface specification alone against the RTL, R37 to R43 from the
 top's detailed routes and their sign-off, R44 and R45 from the top's
 ECO, and R46 to R49 from a reading of the AXI4-Lite slave and the
-hand-off against the interface specification and the AXI protocol. The bench runs are those of the top-level testbench, named by
+hand-off against the interface specification and the AXI protocol, and R50 to
+R53 from the top's ECO on the layout with the new slave (run top-route-7). The bench runs are those of the top-level testbench, named by
 their ``+test`` argument. The status of each row follows the runs. The block
 has one mapper lane (``LANES`` = 1), so rows found at two lanes say how the
 bench covers them at one.
@@ -826,9 +827,11 @@ bench covers them at one.
        still over the limit on the extraction, and that driver's own
        driver, to SLVT, putting back any swap that leaves a hold miss.
      - sign-off's electrical check on the routed top
-     - open: in run top-eco-2, before the split by loads, the estimate of
-       that net stayed under 150 ps and 1 pin at SS and 16 at FF were
-       over the limit. The split has not yet run
+     - fixed for the reset net: in run top-eco-4 no pin of the reset net
+       is over the limit. Open for the repeaters halfway along two 186 um
+       scan links between partitions (351.8 and 345.8 ps at SS), which
+       the partition's own driver feeds; a repeater beside the
+       partition's pin needs the links routed again
    * - R45
      - The top's ECO repaired hold in the functional mode only, both
        corners and FF alone, and in run top-eco-1 a link in the AXI4-Lite
@@ -843,10 +846,9 @@ bench covers them at one.
        whose SE is held at 1, and the bridge's read data sits behind such
        a gate, so with ``test_mode`` at 1 the flow did not time that link.
      - sign-off's hold check in shift and capture on the routed top
-     - open: in run top-eco-2, before ``test_mode`` was left free and the
-       capture step added, the shift step did not time that link, and
-       sign-off read -8.1 ps at FF on 17 endpoints. The change has not yet
-       run
+     - fixed: in run top-eco-4 the shift step put 15 delay buffers in
+       front of ``u_axil/axil_rdata``, and hold is met in shift and
+       capture at every corner after the last step's two swaps
    * - R46
      - The AXI4-Lite slave took a write whenever ``AWVALID`` and
        ``WVALID`` were both high in ``IDLE``, so a write overtook a read
@@ -895,7 +897,60 @@ bench covers them at one.
      - ``make handoff`` writes each mode's SDC on the ECO's layout that is
        handed off, and the SDC's header names it.
      - ``make handoff``
-     - fixed in the flow; not yet run on a signed-off top
+     - fixed: HANDOFF PASS on the layout of run top-eco-4, which is not
+       signed off
+   * - R50
+     - The ECO's rewiring started the route again in the same session
+       when it stopped on a pin without an access point (DRT-1231). The
+       stopped route's partial wiring stayed in the layout, so each start
+       began with the last one's violations: 18,575 markers were left on
+       the top, and the supply stacks that they met were taken out.
+     - serious
+     - The top's rewiring notes the cell and ends the session, and the
+       recipe starts a new session from the placed ECO database, which
+       clears the nets of every noted cell before it routes. The
+       partition's rewiring keeps its in-session restart, since its signed
+       layout was made with it and never stopped on a pin.
+     - the rewiring's router markers and sign-off's routing and DRC
+       checks on the routed top
+     - fixed: in run top-eco-4 the route stopped on two cells, each in a
+       session of its own, and the third session left one marker
+   * - R51
+     - The rewiring takes out a supply via stack that a router marker
+       meets, on the ground that its rail has others on the straps nearby.
+       The short rows between the west core edge and the partitions have
+       one stack a rail, and taking it out left their cells without VDD.
+     - serious
+     - A stack that is the only one on a rail it stands on is kept.
+     - the flow's final report (its supply connectivity check) and
+       sign-off's IR and LVS checks
+     - fixed: in run top-eco-4 two such VSS stacks were kept, and the
+       final report and sign-off's IR and LVS checks pass
+   * - R52
+     - The tree clocked the strip's broadcast registers behind
+       ``u_pkt_in/u_broadcast_gate`` 47 to 85 ps after the mean of the port
+       registers, against the specification's 50 ps, on chains of about
+       eleven LVT buffers below the gate, and no leaf near the mean lay
+       within the ECO's 10 um reach of any of the 524 late registers.
+     - moderate
+     - The ECO swaps the buffers between a late port register and its
+       clock gate to SLVT, which keeps every footprint and wire.
+     - sign-off's port skew item (clocks) on the routed top
+     - fixed: in run top-eco-4 193 buffers were swapped, and sign-off reads
+       the port skew of clk at 48.7 ps at SS against 50 ps
+   * - R53
+     - The top's worst setup path ran from the core reset register through
+       five levels of buffers on the reset net (560 ps) into the clock
+       divider, which the tree clocks early: -164.7 ps at SS before the
+       ECO.
+     - serious
+     - The ECO takes the worst setup paths that leave a net of more than
+       24 loads through two or more buffers around that buffer tree: the
+       divider's reset input now hangs on the reset register's own net
+       behind two buffers.
+     - sign-off's setup check on the routed top
+     - fixed: setup is met at every corner in run top-eco-4 (+11.0 ps at
+       SS)
 
 Every row that a bench run covers also rests on the function checks of the
 RTL at one lane. The nine runs together reach 99.84% of its lines

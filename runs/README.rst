@@ -742,3 +742,21 @@ the routed layout.
      - (top not routed)
      - partition as carrier-eco-11
      - partition SIGNOFF PASS, the same figures as carrier-eco-11
+   * - top-route-7
+     - top
+     - the top with the new AXI4-Lite slave from synthesis to GDS on the views of carrier-eco-11 (make signoff, flow of 2b1e00a, RTL of be97428), then an ECO (top-eco-3) whose in-session route restarts left 18,575 markers and whose supply stack trims cut VDD off short rows; no sign-off
+     - -164.7 (SS) in the flow's final report, the reset tree into the clock divider; -19.6 (SS) at global route, flow's reading
+     - -1915.9 (SS), flow's final report
+     - met at global route after the crossing step (flow's reading)
+     - 0 at global route
+     - 115 router violations after iteration 9, at the west edge (x 0 to 10 um, y 160 to 170 um)
+     - 203,485 die
+   * - top-eco-4
+     - top
+     - the top's ECO on the routed layout of top-route-7: late clock branches to SLVT, the reset tree bypassed into the divider, slew and hold repair, rewiring in three sessions (two pin-access stops), threshold swaps, then a last step of two swaps timed one corner a session; sign-off SIGNOFF FAIL before the last step (25 checks pass, DRC and LVS among them); after it every check but DRC, mutants, coverage, bench and RTL ran: electrical and routing open on pending rows, goals an error for want of the bench's figure, the rest pass
+     - +11.0 (SS), +126.6 (TT), +178.4 (FF) in sign-off
+     - 0.0
+     - met in every mode and corner after the last step (-0.08 at FF on 2 endpoints before it)
+     - (not run)
+     - 1 router marker (M2 spacing at the west edge), failed by sign-off's routing check; LVS, DRC and IR pass; port skew 48.7 ps at SS; 2 pins over the slew limit at SS
+     - 203,485 die
