@@ -15,7 +15,8 @@ interface specification alone against the RTL, R37 to R43 from the
 top's detailed routes and their sign-off, R44 and R45 from the top's
 ECO, and R46 to R49 from a reading of the AXI4-Lite slave and the
 hand-off against the interface specification and the AXI protocol, and R50 to
-R53 from the top's ECO on the layout with the new slave (run top-route-7). The bench runs are those of the top-level testbench, named by
+R53 from the top's ECO on the layout with the new slave (run top-route-7),
+and R54 and R55 from the sign-off of that ECO's layout (run top-eco-4). The bench runs are those of the top-level testbench, named by
 their ``+test`` argument. The status of each row follows the runs. The block
 has one mapper lane (``LANES`` = 1), so rows found at two lanes say how the
 bench covers them at one.
@@ -951,6 +952,36 @@ bench covers them at one.
      - sign-off's setup check on the routed top
      - fixed: setup is met at every corner in run top-eco-4 (+11.0 ps at
        SS)
+   * - R54
+     - The ECO's slew repair put one repeater halfway along a long net
+       whatever drove it. Where the driver is a partition's output pin,
+       which the repair cannot size, that pin still drove half the wire:
+       on the 186 um scan links from ``u_carrier2`` and ``u_carrier6`` to
+       the next partition, sign-off read 351.8 and 345.8 ps at the
+       repeaters' inputs at SS, against 320 ps. The repair's later passes
+       read only the partitions' input pins, so they never read the
+       repeaters again.
+     - moderate
+     - A net whose driver the repair does not size (a partition's pin, a
+       register, a logic cell, a buffer at the largest size) gets a buffer
+       beside the driver's pin and further buffers on the line to its
+       farthest load, at most 80 um apart; a net of eight or more loads
+       gets the buffer beside such a driver before its split. The nets of
+       the buffers that the partition-pin passes add are read again
+       against the changed nets' limit and mended once more.
+     - sign-off's slew items (electrical) on the routed top
+     - open: in the flow, not yet run on a routed top
+   * - R55
+     - The ECO's rewiring stops after eleven iterations whatever is left:
+       in run top-eco-4 one M2 spacing marker between a net and the
+       obstruction of ``u_carrier1`` at the west edge stayed, and
+       sign-off's routing check failed.
+     - moderate
+     - Up to three more rewiring rounds, each a new session on the rewired
+       layout, clear the signal nets in the markers left and route them
+       again, until a round finds none; the stage prints the count left.
+     - sign-off's routing and DRC checks on the routed top
+     - open: in the flow, not yet run on a routed top
 
 Every row that a bench run covers also rests on the function checks of the
 RTL at one lane. The nine runs together reach 99.84% of its lines

@@ -157,7 +157,8 @@ top-eco-image: top-eco
 # need new wires (eco_repair.tcl, both corners, then the fast corner alone
 # in the functional, the shift and the capture mode),
 # the rewiring of their nets (eco_wiring.tcl, in a new session for each
-# cell without pin access that stops the route; its result is renamed), the extraction of the rewired layout, threshold swaps on it
+# cell without pin access that stops the route; its result is renamed),
+# up to three more rewiring rounds on the nets of the router markers left, the extraction of the rewired layout, threshold swaps on it
 # (eco.tcl), then the finishing steps again on its result. The finishing
 # steps copy 6_final.sdc from 5_route.sdc, so the base's 6_final.sdc, itself
 # such a copy, is put in its place.
@@ -196,8 +197,19 @@ $(FLOW_BUILD)/top/stamps/eco.done: $(FLOW_BUILD)/top/stamps/eco.sum
 	  fi; \
 	  if ! test -f $(TOP_ECO_RESULTS)/6_eco_wiring.retry || test $$attempt -ge 5; then exit 1; fi; \
 	done
-	mv $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_wired.odb
-	mv $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_wired.sdc
+	for ext in odb sdc; do mv $(TOP_ECO_RESULTS)/6_1_fill.$$ext $(TOP_ECO_RESULTS)/6_eco_wired.$$ext; done
+	mv $(TOP_ECO_RESULTS)/6_1_fill_drc.rpt $(TOP_ECO_RESULTS)/6_eco_wired_drc.rpt
+	set -e; for attempt in 1 2 3; do \
+	  rm -f $(TOP_ECO_RESULTS)/6_eco_wiring.retry $(TOP_ECO_RESULTS)/6_eco_wiring.clean; \
+	  if $(call flow_orfs,top) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
+	      RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco_wiring.tcl RUN_LOG_NAME_STEM=6_eco_clean_$$attempt \
+	      ECO_WIRING_ROUND=$$attempt; then \
+	    if test -f $(TOP_ECO_RESULTS)/6_eco_wiring.clean; then break; fi; \
+	    for ext in odb sdc; do mv $(TOP_ECO_RESULTS)/6_1_fill.$$ext $(TOP_ECO_RESULTS)/6_eco_wired.$$ext; done; \
+	    mv $(TOP_ECO_RESULTS)/6_1_fill_drc.rpt $(TOP_ECO_RESULTS)/6_eco_wired_drc.rpt; \
+	  elif ! test -f $(TOP_ECO_RESULTS)/6_eco_wiring.retry; then exit 1; fi; \
+	done
+	@echo "top-eco: $$(grep -c '^violation type: ' $(TOP_ECO_RESULTS)/6_eco_wired_drc.rpt || true) router markers left in the rewired layout"
 	$(call flow_orfs,top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco_repair.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_extract ECO_STEP=extract
 	$(call flow_orfs,top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco \

@@ -25,8 +25,10 @@ export TOP_ECO_SPLIT_CELL = BUFx16f_ASAP7_75t_L
 # 320 ps that the kit's Liberty allows, for the extraction of new nets
 export TOP_ECO_PIN_SLEW = 300
 
-# Length from a driver to its farthest load beyond which a net over the
-# slew limit gets a repeater halfway rather than a buffer beside its driver
+# Longest line between two buffers of the chain that the slew repair puts
+# from a driver that it does not size to the net's farthest load: a net
+# over the slew limit gets a buffer beside its driver and one more buffer
+# for each further step of this length
 export TOP_ECO_REPEAT_DISTANCE = 80
 
 # Slew that the nets which the ECO changes are held to in its repair

@@ -542,10 +542,88 @@ if {$step eq "repair"} {
     return $pins
   }
   set split_cell [lindex [get_lib_cells */$::env(TOP_ECO_SPLIT_CELL)] 0]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partitions $inst
+    }
+  }
+
+  # A point for a buffer at the fraction f of the line from (x0, y0) to
+  # (x1, y1), in database units; a point over a partition is moved to the
+  # partition's nearest edge, 1 um outside it, so that legalization finds
+  # a site in the channel beside it
+  proc repeater_point {x0 y0 x1 y1 f} {
+    set x [expr {round($x0 + $f * ($x1 - $x0))}]
+    set y [expr {round($y0 + $f * ($y1 - $y0))}]
+    set gap [ord::microns_to_dbu 1.0]
+    foreach inst $::partitions {
+      set box [$inst getBBox]
+      if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+      set edges [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+      break
+    }
+    list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+  }
+
+  # Drive the loads of a net whose driver the repair does not size (a
+  # partition's output pin, a register, a logic cell, a buffer at the
+  # largest size) from a buffer beside the driver's pin, and from further
+  # buffers on the line to the farthest load wherever that is longer than
+  # TOP_ECO_REPEAT_DISTANCE, so that no wire of the net is longer than
+  # that. With a single repeater halfway, the partition's own scan-out
+  # driver drove 93 um of a 186 um scan link, and sign-off read 351.8 ps
+  # at the repeater's input at SS (run top-eco-4). Stages sets the number
+  # of buffers; 0 lets the length decide. Returns the number inserted.
+  proc buffer_chain {net_name pin x y loads stages} {
+    set farthest 0
+    set fx $x
+    set fy $y
+    foreach load $loads {
+      lassign [iterm_xy [db_iterm $load]] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$distance >= $farthest} {
+        set farthest $distance
+        set fx $lx
+        set fy $ly
+      }
+    }
+    set length [ord::dbu_to_microns $farthest]
+    if {$stages == 0} {
+      set stages [expr {max(1, int(ceil($length / $::env(TOP_ECO_REPEAT_DISTANCE))))}]
+    }
+    set net [sta::find_net $net_name]
+    set names {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set location [repeater_point $x $y $fx $fy [expr {double($stage) / $stages}]]
+      # The kit refuses some nets, such as a group crossing driven by its
+      # margin buffer (RSZ-3017, trial on run top-eco-1); those are left
+      if {[catch {insert_buffer -buffer_cell $::split_cell -net $net -location $location \
+          -buffer_name eco_slew -net_name eco_slew_net} message]} {
+        puts "eco_repair: $net_name left after [llength $names] buffers at $pin, no buffer could be inserted: $message"
+        break
+      }
+      set net [get_nets -of_objects [lindex $loads 0]]
+      set buffer [get_pins -of_objects $net -filter "direction == output"]
+      lappend names [get_full_name [get_cells -of_objects $buffer]]
+      est::estimate_parasitic_net $net
+    }
+    if {[llength $names]} {
+      puts [format "eco_repair: %s driven through %d buffers over %.1f um to its farthest load for %s: %s" \
+        $net_name [llength $names] $length $pin [join $names " "]]
+    }
+    return [llength $names]
+  }
+
   # Mend one net whose slew is too high at a pin: a net with many loads
-  # gets a second buffer for the farther half, a buffer driver is sized
-  # up, and any other driver (a partition's output, a register) gets a
-  # buffer beside its pin that drives the whole net
+  # gets a second buffer for the farther half, behind a buffer beside its
+  # driver where that is not a buffer; a buffer driver with few loads is
+  # sized up; any other driver gets a chain of buffers from its pin
   proc mend_slew {net_name pin} {
     set net [sta::find_net $net_name]
     set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -558,7 +636,13 @@ if {$step eq "repair"} {
     lassign [iterm_xy $driver] x y
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    set buffer [regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $master -> size flavor]
     if {[llength $loads] >= 8} {
+      if {!$buffer} {
+        if {![buffer_chain $net_name $pin $x $y $loads 1]} return
+        set net_name [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+        set net [sta::find_net $net_name]
+      }
       set far [lsort -integer -index 1 [lmap load $loads {
         lassign [iterm_xy [db_iterm $load]] lx ly
         list $load [expr {abs($lx - $x) + abs($ly - $y)}] $lx $ly
@@ -578,44 +662,16 @@ if {$step eq "repair"} {
         return
       }
       puts "eco_repair: $net_name split at $pin, [llength $far] of [llength $loads] loads behind a new buffer"
-    } elseif {[regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $master -> size flavor] && $size < 24} {
+    } elseif {$buffer && $size < 24} {
       set bigger [$::db findMaster [expr {$size < 12 ? "BUFx12f" : "BUFx24"}]_ASAP7_75t_$flavor]
       $inst swapMaster $bigger
       puts "eco_repair: [$inst getName] sized up from $master to [$bigger getName] for $pin"
     } else {
-      # A long net gets a repeater halfway to its farthest load, which
-      # legalization moves to the nearest free site; a short one a buffer
-      # beside its driver
-      set farthest 0
-      foreach load $loads {
-        lassign [iterm_xy [db_iterm $load]] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$distance >= $farthest} {
-          set farthest $distance
-          set fx $lx
-          set fy $ly
-        }
-      }
-      if {[ord::dbu_to_microns $farthest] > $::env(TOP_ECO_REPEAT_DISTANCE)} {
-        set location [list [ord::dbu_to_microns [expr {($x + $fx) / 2}]] [ord::dbu_to_microns [expr {($y + $fy) / 2}]]]
-        set what [format "a repeater halfway along %.1f um" [ord::dbu_to_microns $farthest]]
-      } else {
-        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        set what "a buffer beside its driver"
-      }
-      # The kit refuses some nets, such as a group crossing driven by its
-      # margin buffer (RSZ-3017, trial on run top-eco-1); those are left
-      if {[catch {insert_buffer -buffer_cell $::split_cell -load_pins $loads -location $location \
-          -buffer_name eco_slew -net_name eco_slew_net} message]} {
-        puts "eco_repair: $net_name left as it is at $pin, no buffer could be inserted: $message"
-        return
-      }
-      puts "eco_repair: $net_name gets $what [$inst getName] ($master) for $pin"
+      buffer_chain $net_name $pin $x $y $loads 0
+      return
     }
     est::estimate_parasitic_net $net
   }
-
-
 
   # Find the nets first: a split moves loads, and with them violators, onto
   # a new net, which must not be mended again in the same pass
@@ -708,6 +764,10 @@ if {$step eq "repair"} {
   # Three passes, since a sized-up buffer or a repeater can still leave a
   # long wire over the limit, which the next pass mends again
   set pin_limit $::env(TOP_ECO_PIN_SLEW)
+  set before_pins {}
+  foreach inst [$block getInsts] {
+    dict set before_pins [$inst getName] 1
+  }
   foreach pass {1 2 3 4} {
     set over [partition_pin_slews $pin_limit]
     set worst 0
@@ -717,6 +777,42 @@ if {$step eq "repair"} {
     puts [format "eco_repair: pass %d, %d partition input nets over %s ps, worst %.1f ps" \
       $pass [dict size $over] $pin_limit $worst]
     if {$pass == 4} {
+      dict for {net_name entry} $over {
+        puts [format "eco_repair: %s still at %.1f ps on %s" [lindex $entry 0] [lindex $entry 1] $net_name]
+      }
+      break
+    }
+    dict for {net_name entry} $over {
+      mend_slew $net_name [lindex $entry 0]
+    }
+    estimate_new_nets
+  }
+
+  # Hold the nets of the buffers that these passes added to the changed
+  # nets' limit too. Their inputs are no partition pins, so the passes
+  # above do not read them: the repeaters of run top-eco-4 were never read
+  # again, and sign-off found two of them over the limit at SS.
+  proc added_net_slews {since limit} {
+    set over {}
+    foreach inst [$::block getInsts] {
+      if {[dict exists $since [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach pin [get_pins -quiet -of_objects [sta::find_net [$net getName]] -filter "direction == input"] {
+          set slew [get_property $pin slew_max]
+          if {[string is double -strict $slew] && $slew > $limit} {
+            dict set over [$net getName] [list [get_full_name $pin] $slew]
+          }
+        }
+      }
+    }
+    return $over
+  }
+  foreach pass {1 2} {
+    set over [added_net_slews $before_pins $changed_limit]
+    puts "eco_repair: pass $pass, [dict size $over] nets of the partition passes' buffers over $changed_limit ps"
+    if {$pass == 2} {
       dict for {net_name entry} $over {
         puts [format "eco_repair: %s still at %.1f ps on %s" [lindex $entry 0] [lindex $entry 1] $net_name]
       }

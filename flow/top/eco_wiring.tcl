@@ -1,7 +1,7 @@
 # Top ECO rewiring
 #
 # The partition's rewiring (flow/carrier/eco_wiring.tcl), which its signed
-# layout was made with, with two changes for the top:
+# layout was made with, with three changes for the top:
 # - A route that stops on a pin without an access point (DRT-1231) is not
 #   started again in the same session. There the stopped route's partial
 #   wiring stayed in the layout: in run top-eco-3 the second and third
@@ -15,9 +15,41 @@
 #   macros (x 1.1 to 4.5 um) have one stack each; taking it out left their
 #   cells without VDD, and the final report stopped (PSM-0069, run
 #   top-eco-3).
+# - Router markers that the route leaves are routed again. ECO_WIRING_ROUND
+#   0 routes the ECO's open nets on 6_eco_placed. A round above 0 takes
+#   the rewired layout 6_eco_wired again where its route left markers
+#   (6_eco_wired_drc.rpt), clears the signal nets in them and routes those
+#   again, in a new session each round. In run top-eco-4 the rewiring's
+#   eleventh iteration left one M2 spacing marker between a net and a
+#   partition's obstruction at the west edge, which sign-off's routing
+#   check failed. A round that finds no marker notes 6_eco_wiring.clean
+#   and stops.
+
+set round [expr {[info exists ::env(ECO_WIRING_ROUND)] ? $::env(ECO_WIRING_ROUND) : 0}]
+set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+set wired_report $::env(RESULTS_DIR)/6_eco_wired_drc.rpt
+if {$round > 0} {
+  if {![file exists $wired_report]} {
+    error "eco_wiring: round $round has no report of the route that made 6_eco_wired, $wired_report"
+  }
+  set channel [open $wired_report]
+  set count [regexp -all -line {^violation type: } [read $channel]]
+  close $channel
+  if {$count == 0} {
+    puts "eco_wiring: round $round, the last route left no router marker"
+    close [open $::env(RESULTS_DIR)/6_eco_wiring.clean w]
+    exit
+  }
+  puts "eco_wiring: round $round, the last route left $count router markers"
+}
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_eco_placed.odb 6_eco_placed.sdc
+if {$round > 0} {
+  load_design 6_eco_wired.odb 6_eco_wired.sdc
+  remove_fillers
+} else {
+  load_design 6_eco_placed.odb 6_eco_placed.sdc
+}
 set block [ord::get_db_block]
 
 # Read the markers of a router report, each as its type, nets and box
@@ -169,14 +201,18 @@ proc trim_supply_stacks {markers} {
   return $trimmed
 }
 
-# Clear the nets that the top's route left in a violation, and the
-# supply stacks that they met
-set route_markers [read_markers $::env(RESULTS_DIR)/5_route_drc.rpt]
+# Clear the nets that the top's route (or in a later round the last
+# rewiring) left in a violation, and the supply stacks that they met
+if {$round > 0} {
+  set route_markers [read_markers $wired_report]
+} else {
+  set route_markers [read_markers $::env(RESULTS_DIR)/5_route_drc.rpt]
+}
 clear_marker_nets $route_markers
 trim_supply_stacks $route_markers
 
 # Clear the nets of the cells that an earlier session's route stopped at
-set access_file $::env(RESULTS_DIR)/6_eco_access.txt
+set access_file $::env(RESULTS_DIR)/[expr {$round > 0 ? "6_eco_clean_access.txt" : "6_eco_access.txt"}]
 set access_cells {}
 if {[file exists $access_file]} {
   set channel [open $access_file]
@@ -223,7 +259,6 @@ puts "eco_wiring: clock rule taken off $ruled nets"
 # with a layout. The router can stop on a pin of an untouched cell that has
 # no access point left beside a new cell (DRT-1231): the cell is then noted
 # for the next session, and this one stops.
-set report $::env(REPORTS_DIR)/eco_route_drc.rpt
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $report -droute_end_iter 10 -verbose 1} message]
 set output [utl::teeStringEnd]
@@ -248,7 +283,7 @@ if {$failed} {
 # Take out the stacks that the route's last markers meet
 set markers [read_markers $report]
 set trimmed [trim_supply_stacks $markers]
-puts "eco_wiring: [llength $markers] router markers left, $trimmed of them at a supply stack now taken out"
+puts "eco_wiring: round $round, [llength $markers] router markers left, $trimmed of them at a supply stack now taken out"
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
@@ -257,6 +292,7 @@ check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $report $::env(RESULTS_DIR)/6_1_fill_drc.rpt
 
 # Report the port nets whose wires the router changed
 set wires [open $::env(RESULTS_DIR)/6_eco_port_wires.txt]
