@@ -911,7 +911,11 @@ bench covers them at one.
        recipe starts a new session from the placed ECO database, which
        clears the nets of every noted cell before it routes. The
        partition's rewiring keeps its in-session restart, since its signed
-       layout was made with it and never stopped on a pin.
+       layout was made with it: there the route stopped once, on the SE
+       pin of ``pkt_data_q[257]``, and the restart in the same session
+       ended with 53 router markers, which sign-off's routing, LVS and DRC
+       checks do not flag (run carrier-eco-11, repeated in runs rebuild-1
+       and rebuild-2).
      - the rewiring's router markers and sign-off's routing and DRC
        checks on the routed top
      - fixed: in run top-eco-4 the route stopped on two cells, each in a
@@ -977,11 +981,16 @@ bench covers them at one.
        obstruction of ``u_carrier1`` at the west edge stayed, and
        sign-off's routing check failed.
      - moderate
-     - Up to three more rewiring rounds, each a new session on the rewired
-       layout, clear the signal nets in the markers left and route them
-       again, until a round finds none; the stage prints the count left.
+     - Up to four more rewiring sessions on the rewired layout clear the
+       signal nets in the markers left, and the nets of every cell that
+       stopped a route on a pin without access, and route them again,
+       until a session finds no marker; the stage prints the count left.
      - sign-off's routing and DRC checks on the routed top
-     - open: in the flow, not yet run on a routed top
+     - open: not yet run on a routed top. Tried on the finished partition
+       of run rebuild-2 with its route's 5 markers: the first round
+       stopped on the SE pin of ``pkt_data_q[257]`` (DRT-1231) with no new
+       cell in the layout, the next cleared that cell's nets too and ended
+       with no marker (121, 4, 8, 7, 0), and a third found none and stopped
 
 Every row that a bench run covers also rests on the function checks of the
 RTL at one lane. The nine runs together reach 99.84% of its lines

@@ -158,8 +158,8 @@ top-eco-image: top-eco
 # in the functional, the shift and the capture mode),
 # the rewiring of their nets (eco_wiring.tcl, in a new session for each
 # cell without pin access that stops the route; its result is renamed),
-# up to three more rewiring rounds on the nets of the router markers left, the extraction of the rewired layout, threshold swaps on it
-# (eco.tcl), then the finishing steps again on its result. The finishing
+# up to four more rewiring sessions on the nets of the router markers left,
+# the extraction of the rewired layout, threshold swaps on it (eco.tcl), then the finishing steps again on its result. The finishing
 # steps copy 6_final.sdc from 5_route.sdc, so the base's 6_final.sdc, itself
 # such a copy, is put in its place.
 include flow/top/eco_config.mk
@@ -199,7 +199,7 @@ $(FLOW_BUILD)/top/stamps/eco.done: $(FLOW_BUILD)/top/stamps/eco.sum
 	done
 	for ext in odb sdc; do mv $(TOP_ECO_RESULTS)/6_1_fill.$$ext $(TOP_ECO_RESULTS)/6_eco_wired.$$ext; done
 	mv $(TOP_ECO_RESULTS)/6_1_fill_drc.rpt $(TOP_ECO_RESULTS)/6_eco_wired_drc.rpt
-	set -e; for attempt in 1 2 3; do \
+	set -e; for attempt in 1 2 3 4; do \
 	  rm -f $(TOP_ECO_RESULTS)/6_eco_wiring.retry $(TOP_ECO_RESULTS)/6_eco_wiring.clean; \
 	  if $(call flow_orfs,top) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run \
 	      RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco_wiring.tcl RUN_LOG_NAME_STEM=6_eco_clean_$$attempt \

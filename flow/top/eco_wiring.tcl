@@ -211,18 +211,28 @@ if {$round > 0} {
 clear_marker_nets $route_markers
 trim_supply_stacks $route_markers
 
-# Clear the nets of the cells that an earlier session's route stopped at
+# Clear the nets of the cells that an earlier session's route stopped at.
+# A later round notes its own stops apart, and clears the first rewiring's
+# too: a route on the finished partition stopped on the same pin (the SE
+# pin of pkt_data_q[257]) as the partition's ECO had (probe on the layout
+# of run rebuild-2), so such a pin stops a later route again.
 set access_file $::env(RESULTS_DIR)/[expr {$round > 0 ? "6_eco_clean_access.txt" : "6_eco_access.txt"}]
 set access_cells {}
-if {[file exists $access_file]} {
-  set channel [open $access_file]
-  set access_cells [split [string trim [read $channel]] \n]
-  close $channel
+foreach file [lsort -unique [list $::env(RESULTS_DIR)/6_eco_access.txt $access_file]] {
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach name [split [string trim [read $channel]] \n] {
+      if {$name ne "" && $name ni $access_cells} {
+        lappend access_cells $name
+      }
+    }
+    close $channel
+  }
 }
 foreach name $access_cells {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "eco_wiring: no instance $name in $access_file"
+    error "eco_wiring: no instance $name among the noted cells"
   }
   set cleared 0
   foreach iterm [$inst getITerms] {
