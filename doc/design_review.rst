@@ -968,13 +968,21 @@ bench covers them at one.
      - moderate
      - A net whose driver the repair does not size (a partition's pin, a
        register, a logic cell, a buffer at the largest size) gets a buffer
-       beside the driver's pin and further buffers on the line to its
-       farthest load, at most 80 um apart; a net of eight or more loads
+       beside the driver's pin and further buffers on the path to its
+       farthest load, at most 80 um apart, a path that goes around a
+       partition in its way, since no buffer can stand over one; a net of
+       eight or more loads
        gets the buffer beside such a driver before its split. The nets of
        the buffers that the partition-pin passes add are read again
        against the changed nets' limit and mended once more.
      - sign-off's slew items (electrical) on the routed top
-     - open: in the flow, not yet run on a routed top
+     - open: not yet run on a routed top. Tried on the placed top of run
+       rebuild-2 on all 56 scan links between partitions (177 to 306 um):
+       with the buffers on the straight line, those of the links that
+       cross a north-row partition stood 4 um apart at its north edge
+       with 190 um of wire after them (401.8 ps in placement's estimate);
+       on paths around the partition every buffer's input read at most
+       103.2 ps and every partition input at most 58.1 ps
    * - R55
      - The ECO's rewiring stops after eleven iterations whatever is left:
        in run top-eco-4 one M2 spacing marker between a net and the

@@ -549,32 +549,96 @@ if {$step eq "repair"} {
     }
   }
 
-  # A point for a buffer at the fraction f of the line from (x0, y0) to
-  # (x1, y1), in database units; a point over a partition is moved to the
-  # partition's nearest edge, 1 um outside it, so that legalization finds
-  # a site in the channel beside it
-  proc repeater_point {x0 y0 x1 y1 f} {
-    set x [expr {round($x0 + $f * ($x1 - $x0))}]
-    set y [expr {round($y0 + $f * ($y1 - $y0))}]
-    set gap [ord::microns_to_dbu 1.0]
+  # The path that a chain of buffers follows from (x0, y0) to (x1, y1), in
+  # database units, as a list of corner points: the straight line where it
+  # crosses no partition, else the shortest of the paths with two corners
+  # that go around the first partition it crosses, on a side 1 um outside
+  # it, and cross none. No buffer can stand over a partition: on the placed
+  # top the scan links from a north-row partition's north edge to the mid
+  # channel cross the partition, and buffers on the straight line, each
+  # moved to the partition's nearest edge, stood 4 um apart at its north
+  # edge with 190 um of wire after them (probe on run rebuild-2).
+  proc inside_partition {x y} {
+    set tolerance [ord::microns_to_dbu 1.0]
     foreach inst $::partitions {
       set box [$inst getBBox]
-      if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
-      set edges [list \
-        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
-        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
-        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
-        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
-      lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
-      break
+      if {$x > [$box xMin] + $tolerance && $x < [$box xMax] - $tolerance \
+          && $y > [$box yMin] + $tolerance && $y < [$box yMax] - $tolerance} {
+        return $inst
+      }
     }
-    list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+    return ""
+  }
+  proc path_crossing {points} {
+    set step [ord::microns_to_dbu 2.0]
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+      if {$x1 eq ""} break
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      set count [expr {max(1, $length / $step)}]
+      for {set k 1} {$k < $count} {incr k} {
+        set inst [inside_partition [expr {$x0 + ($x1 - $x0) * $k / $count}] \
+          [expr {$y0 + ($y1 - $y0) * $k / $count}]]
+        if {$inst ne ""} {
+          return $inst
+        }
+      }
+    }
+    return ""
+  }
+  proc path_length {points} {
+    set length 0
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+      if {$x1 eq ""} break
+      incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+  }
+  proc chain_path {x0 y0 x1 y1} {
+    set straight [list $x0 $y0 $x1 $y1]
+    set crossed [path_crossing $straight]
+    if {$crossed eq ""} {
+      return $straight
+    }
+    set box [$crossed getBBox]
+    set gap [ord::microns_to_dbu 1.0]
+    set best ""
+    foreach cx [list [expr {[$box xMin] - $gap}] [expr {[$box xMax] + $gap}]] {
+      set candidate [list $x0 $y0 $cx $y0 $cx $y1 $x1 $y1]
+      if {[path_crossing $candidate] eq "" && ($best eq "" || [path_length $candidate] < [path_length $best])} {
+        set best $candidate
+      }
+    }
+    foreach cy [list [expr {[$box yMin] - $gap}] [expr {[$box yMax] + $gap}]] {
+      set candidate [list $x0 $y0 $x0 $cy $x1 $cy $x1 $y1]
+      if {[path_crossing $candidate] eq "" && ($best eq "" || [path_length $candidate] < [path_length $best])} {
+        set best $candidate
+      }
+    }
+    if {$best eq ""} {
+      puts "eco_repair: no path around [$crossed getName] from [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0], the straight line taken"
+      return $straight
+    }
+    return $best
+  }
+  # The point at the distance d along a path, in microns
+  proc path_point {points d} {
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+      if {$x1 eq ""} break
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$d <= $length || $length == 0} {
+        set f [expr {$length == 0 ? 0.0 : double($d) / $length}]
+        return [list [ord::dbu_to_microns [expr {round($x0 + $f * ($x1 - $x0))}]] \
+          [ord::dbu_to_microns [expr {round($y0 + $f * ($y1 - $y0))}]]]
+      }
+      set d [expr {$d - $length}]
+    }
+    return [list [ord::dbu_to_microns [lindex $points end-1]] [ord::dbu_to_microns [lindex $points end]]]
   }
 
   # Drive the loads of a net whose driver the repair does not size (a
   # partition's output pin, a register, a logic cell, a buffer at the
   # largest size) from a buffer beside the driver's pin, and from further
-  # buffers on the line to the farthest load wherever that is longer than
+  # buffers on the path to the farthest load wherever that is longer than
   # TOP_ECO_REPEAT_DISTANCE, so that no wire of the net is longer than
   # that. With a single repeater halfway, the partition's own scan-out
   # driver drove 93 um of a 186 um scan link, and sign-off read 351.8 ps
@@ -593,14 +657,15 @@ if {$step eq "repair"} {
         set fy $ly
       }
     }
-    set length [ord::dbu_to_microns $farthest]
+    set path [chain_path $x $y $fx $fy]
+    set length [ord::dbu_to_microns [path_length $path]]
     if {$stages == 0} {
       set stages [expr {max(1, int(ceil($length / $::env(TOP_ECO_REPEAT_DISTANCE))))}]
     }
     set net [sta::find_net $net_name]
     set names {}
     for {set stage 0} {$stage < $stages} {incr stage} {
-      set location [repeater_point $x $y $fx $fy [expr {double($stage) / $stages}]]
+      set location [path_point $path [expr {round([path_length $path] * double($stage) / $stages)}]]
       # The kit refuses some nets, such as a group crossing driven by its
       # margin buffer (RSZ-3017, trial on run top-eco-1); those are left
       if {[catch {insert_buffer -buffer_cell $::split_cell -net $net -location $location \
@@ -614,8 +679,8 @@ if {$step eq "repair"} {
       est::estimate_parasitic_net $net
     }
     if {[llength $names]} {
-      puts [format "eco_repair: %s driven through %d buffers over %.1f um to its farthest load for %s: %s" \
-        $net_name [llength $names] $length $pin [join $names " "]]
+      puts [format "eco_repair: %s driven through %d buffers along %.1f um (%d corners) to its farthest load for %s: %s" \
+        $net_name [llength $names] $length [expr {[llength $path] / 2 - 2}] $pin [join $names " "]]
     }
     return [llength $names]
   }
