@@ -760,3 +760,12 @@ the routed layout.
      - (not run)
      - 1 router marker (M2 spacing at the west edge), failed by sign-off's routing check; LVS, DRC and IR pass; port skew 48.7 ps at SS; 2 pins over the slew limit at SS
      - 203,485 die
+   * - rebuild-2
+     - both levels
+     - from an empty build folder: the partition to its ECO and abstract (SIGNOFF PASS, figures as carrier-eco-11), the top through its tree (the same readings as top-route-7) into global route (stopped at the session's end); trials of the top ECO's two new repairs on the placed top and the finished partition
+     - partition +4.2 (SS) in sign-off; top -90.8 (SS) after the tree, flow's reading
+     - partition 0.0
+     - partition +6.6 (FF)
+     - (top not routed)
+     - partition: 5 router violations after the route's last iteration, as carrier-route-6
+     - partition as carrier-eco-11

@@ -17,7 +17,8 @@ at the slow corner, as eight copies of one hardened carrier partition
 The partition `dlfb_carrier` is signed off: `signoff` gives SIGNOFF PASS
 on its layout after the timing ECO (run carrier-eco-11, setup +4.2 ps at
 SS, hold +6.6 ps at FF, IR drop 0.263%), and a rebuild from an empty build
-folder repeated that layout and its figures exactly (run rebuild-1). The top `dlfb_top` is not signed
+folder repeated that layout and its figures exactly (runs rebuild-1 and
+rebuild-2). The top `dlfb_top` is not signed
 off, so the design is not. Its flow runs from synthesis to GDS with a
 timing ECO that adds cells on the routed layout and routes their nets
 again, and a last step of threshold swaps timed one corner a session
@@ -35,6 +36,21 @@ last step gave SIGNOFF FAIL with 25 checks passing, DRC and LVS among them;
 the layout after it was signed off with every check but DRC, mutants,
 coverage, bench and RTL (unchanged by two threshold swaps), see run
 top-eco-4.
+
+The top's layout that is handed off is still that of run top-eco-4: the
+flow of commit 234f798 made it, and commit 68d0c8b records it with its
+sign-off and hand-off. Since then the top's ECO has a repair for each of
+the two open items, not yet run on a routed top (run rebuild-2 tried each
+on a layout of its own, and the design review lists them as R54 and R55):
+a net whose driver the slew repair cannot size, such as a partition's
+scan_out pin, is driven through a buffer beside that pin and further
+buffers at most 80 um apart on a path around the partitions; and up to
+four more rewiring sessions route the nets of the router markers left.
+Until a top made with them is signed off, the layout of run top-eco-4 and
+its two pending rows stand. The build folder was empty at the start of run
+rebuild-2, which rebuilt the partition and stopped in the top's stages; a
+top from global route through its ECO and full sign-off takes about six
+hours on this machine.
 
 The RTL was frozen at commit d82a46c, with one mapper lane per carrier and
 partitions of 126.576 x 160.380 um. The top's AXI4-Lite slave changed after
