@@ -3274,7 +3274,14 @@ module dlfb_tb;
     expect_grant(4, REASON_LENGTH, "two normal QPSK codewords over FRAME_LEN");
   endtask
 
-  // carrier 5: packets longer than their region, and the header that never straddles
+  // carrier 5: packets longer than their region, and the header that never straddles. Short blocks at
+  // rate index 0 carry 506 bytes a codeword.
+  // - one codeword: 600 and 505 do not fit (602 and 507 bytes), 504 fills it exactly;
+  // - two codewords: 1000 leaves 10 bytes, 9 is one byte too long, 8 fills the region exactly;
+  // - two codewords: 503 leaves 1 byte in codeword 0, so 100 starts in codeword 1 after a pad byte
+  //   and uses 103 bytes of the region, the pad byte among them. Of the 404 bytes left, 403 is one
+  //   byte too long, and fits only if the region's count leaves out the 103, while 402 fills the
+  //   region exactly, and fits only if the count takes no more than the 103.
   task automatic errors_long_packets();
     int tag;
     $display("[%0d] errors: long packets", cycle);
@@ -3289,6 +3296,7 @@ module dlfb_tb;
     tag = plan_region(5, 5, 0, 1, 2, 1024, 1, FILL_NONE);
     send_packet(make_packet(5, tag, 503));
     send_packet(make_packet(5, tag, 100));
+    send_packet(make_packet(5, tag, 403));
     send_packet(make_packet(5, tag, 402));
   endtask
 
@@ -3345,7 +3353,7 @@ module dlfb_tb;
     if (model_malformed != 3) begin
       fail($sformatf("bench: %0d malformed beats sent, the case wants 3", model_malformed));
     end
-    if (packer[5].state.dropped_long != 3 || packer[6].state.discarded != 2) begin
+    if (packer[5].state.dropped_long != 4 || packer[6].state.discarded != 2) begin
       fail($sformatf("bench: carrier 5 dropped %0d and carrier 6 discarded %0d in the model",
                      packer[5].state.dropped_long, packer[6].state.discarded));
     end
