@@ -364,6 +364,15 @@ the routed layout.
      -
      -
      - 9 of 9 runs pass, 1000 symbols per lane per 1,000 cycles, 99.84% of lines and 99.35% of branches, 29 of 30 and 19 of 20 mutants
+   * - bench-7
+     - top RTL, one lane
+     - bench, coverage, mutants, with a packet one byte too long for its region after a packet that starts past a pad byte; the packer with the plus-3 room amount removed passed every run before and now fails the ``errors`` run at the encoder port and at ``DROPPED_LONG[5]``
+     -
+     -
+     -
+     -
+     -
+     - 9 of 9 runs pass, 1000 symbols per lane per 1,000 cycles, 99.84% of lines and 99.35% of branches, 29 of 30 and 19 of 20 mutants
    * - top-grt-6
      - top
      - synthesis, floorplan, placement, clock tree and global route on the one-lane views of carrier-grt-2, receive port buffers at their pins, column clock feeds down the upright channels, rx_clk trunk to stage 2 with equal arms

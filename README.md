@@ -78,10 +78,10 @@ parasitics. Each names the run in `runs/` that made it.
 | | | top in sign-off on the partition's views, after its ECO (every figure an estimate on the partition's abstract, at SS and FF also on the typical-only SRAM Liberty): setup WNS +11.0 ps at SS, +126.6 ps at TT, +178.4 ps at FF, met in every mode (top-eco-4); -164.7 ps at SS in the flow's final report before the ECO (top-route-7) | top-eco-4, top-route-7 |
 | hold | 8 ps uncertainty | partition in sign-off (estimate: typical-only SRAM Liberty): +6.6 ps at FF, met in every mode | carrier-eco-11 |
 | | | top in sign-off after its ECO (estimates: the partition's abstract and the typical-only SRAM Liberty): met in every mode and corner after the last step's two threshold swaps; -0.08 ps at FF on 2 endpoints before them | top-eco-4 |
-| sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 at one lane, 1 GBd per carrier | bench-6 |
-| bench runs on the RTL | all pass | 9 of 9 | bench-6 |
-| coverage | 90% of lines and branches | 99.84% and 99.35% with the top's configuration, 99.51% and 98.34% with the partition's | bench-6, bench-2 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 with the top's configuration; 29 of 30, 18 of 20 with the partition's | bench-6, bench-2 |
+| sustained symbol rate | at least 990 symbols per lane per 1,000 cycles | 1000 at one lane, 1 GBd per carrier | bench-7 |
+| bench runs on the RTL | all pass | 9 of 9 | bench-7 |
+| coverage | 90% of lines and branches | 99.84% and 99.35% with the top's configuration, 99.51% and 98.34% with the partition's | bench-7, bench-2 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 with the top's configuration; 29 of 30, 18 of 20 with the partition's | bench-7, bench-2 |
 | cells per partition | about 24,000 placed; corrected to 28,900 from the measured units | one lane: 28,788 synthesized, 35,221 placed with taps, tree and hold buffers; two lanes: 30,814 placed, 37,012 in the finished layout | carrier-route-5, carrier-route-4 |
 | cells of the top's own logic | about 16,000 placed | 24,822 placed; 39,708 logic cells at global route, 8,595 of them hold buffers | top-place-2, top-route-6 |
 | partition utilization | 52% | one lane: 51.8% at floorplan, 52% at placement, 55.1% in the finished layout | carrier-place-3, carrier-route-5 |
