@@ -553,11 +553,10 @@ if {$step eq "repair"} {
   # database units, as a list of corner points: the straight line where it
   # crosses no partition, else the shortest of the paths with two corners
   # that go around the first partition it crosses, on a side 1 um outside
-  # it, and cross none. No buffer can stand over a partition: on the placed
-  # top the scan links from a north-row partition's north edge to the mid
-  # channel cross the partition, and buffers on the straight line, each
-  # moved to the partition's nearest edge, stood 4 um apart at its north
-  # edge with 190 um of wire after them (probe on run rebuild-2).
+  # it, and cross none. No buffer can stand over a partition: legalization
+  # moves each such buffer to the partition's nearest edge, where the
+  # chain's buffers would stand together and leave the wire after them
+  # undriven.
   proc inside_partition {x y} {
     set tolerance [ord::microns_to_dbu 1.0]
     foreach inst $::partitions {
@@ -639,11 +638,9 @@ if {$step eq "repair"} {
   # partition's output pin, a register, a logic cell, a buffer at the
   # largest size) from a buffer beside the driver's pin, and from further
   # buffers on the path to the farthest load wherever that is longer than
-  # TOP_ECO_REPEAT_DISTANCE, so that no wire of the net is longer than
-  # that. With a single repeater halfway, the partition's own scan-out
-  # driver drove 93 um of a 186 um scan link, and sign-off read 351.8 ps
-  # at the repeater's input at SS (run top-eco-4). Stages sets the number
-  # of buffers; 0 lets the length decide. Returns the number inserted.
+  # TOP_ECO_REPEAT_DISTANCE, so that no driver, the unsized one included,
+  # drives a wire longer than that. Stages sets the number of buffers; 0
+  # lets the length decide. Returns the number inserted.
   proc buffer_chain {net_name pin x y loads stages} {
     set farthest 0
     set fx $x
@@ -855,8 +852,7 @@ if {$step eq "repair"} {
 
   # Hold the nets of the buffers that these passes added to the changed
   # nets' limit too. Their inputs are no partition pins, so the passes
-  # above do not read them: the repeaters of run top-eco-4 were never read
-  # again, and sign-off found two of them over the limit at SS.
+  # above do not read them.
   proc added_net_slews {since limit} {
     set over {}
     foreach inst [$::block getInsts] {

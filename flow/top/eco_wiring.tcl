@@ -1,29 +1,24 @@
 # Top ECO rewiring
 #
-# The partition's rewiring (flow/carrier/eco_wiring.tcl), which its signed
-# layout was made with, with three changes for the top:
+# The partition's rewiring (flow/carrier/eco_wiring.tcl), with three
+# differences for the top:
 # - A route that stops on a pin without an access point (DRT-1231) is not
-#   started again in the same session. There the stopped route's partial
-#   wiring stayed in the layout: in run top-eco-3 the second and third
-#   starts began their first iteration with about 9,000 and 19,000 markers
-#   carried over, and ended with 18,575 that no iteration cleared. The
-#   session now notes the cell in 6_eco_access.txt and stops, and the make
-#   recipe starts a new session from 6_eco_placed.odb, which clears the
-#   nets of every noted cell before it routes.
+#   started again in the same session, since the stopped route's partial
+#   wiring stays in the layout. The session notes the cell in
+#   6_eco_access.txt and stops, and the make recipe starts a new session
+#   from 6_eco_placed.odb, which clears the nets of every noted cell before
+#   it routes.
 # - A supply via stack that a marker meets is kept where it is the only
 #   stack on its rail. The short rows between the west core edge and the
-#   macros (x 1.1 to 4.5 um) have one stack each; taking it out left their
-#   cells without VDD, and the final report stopped (PSM-0069, run
-#   top-eco-3).
-# - Router markers that the route leaves are routed again. ECO_WIRING_ROUND
+#   macros (x 1.1 to 4.5 um) have one stack each, and their cells have no
+#   VDD without it.
+# - Router markers that a route leaves are routed again. ECO_WIRING_ROUND
 #   0 routes the ECO's open nets on 6_eco_placed. A round above 0 takes
 #   the rewired layout 6_eco_wired again where its route left markers
-#   (6_eco_wired_drc.rpt), clears the signal nets in them and routes those
-#   again, in a new session each round. In run top-eco-4 the rewiring's
-#   eleventh iteration left one M2 spacing marker between a net and a
-#   partition's obstruction at the west edge, which sign-off's routing
-#   check failed. A round that finds no marker notes 6_eco_wiring.clean
-#   and stops.
+#   (6_eco_wired_drc.rpt), clears the signal nets in them, and those of
+#   every noted cell, and routes them again; the make recipe gives each
+#   round a session of its own. A round that finds no marker notes
+#   6_eco_wiring.clean and stops.
 
 set round [expr {[info exists ::env(ECO_WIRING_ROUND)] ? $::env(ECO_WIRING_ROUND) : 0}]
 set report $::env(REPORTS_DIR)/eco_route_drc.rpt
