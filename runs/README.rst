@@ -778,3 +778,12 @@ the routed layout.
      - (top not routed)
      - partition: 5 router violations after the route's last iteration, as carrier-route-6
      - partition as carrier-eco-11
+   * - rebuild-3
+     - partition
+     - from an empty build folder: the partition through global route and into detailed route, stopped after 10 of its 25 iterations, 3.3 hours in, when its pace (about 20 minutes an iteration on one thread) showed that it could not finish within the session; each stage 1.4 to 1.7 times as long as in rebuild-2 on this machine; no layout
+     - (not routed)
+     - (not routed)
+     - (not routed)
+     - partition 0 at global route
+     - partition: 254 router violations after the route's tenth iteration, as in rebuild-2 at each iteration
+     - (no layout)

@@ -18,39 +18,38 @@ The partition `dlfb_carrier` is signed off: `signoff` gives SIGNOFF PASS
 on its layout after the timing ECO (run carrier-eco-11, setup +4.2 ps at
 SS, hold +6.6 ps at FF, IR drop 0.263%), and a rebuild from an empty build
 folder repeated that layout and its figures exactly (runs rebuild-1 and
-rebuild-2). The top `dlfb_top` is not signed
-off, so the design is not. Its flow runs from synthesis to GDS with a
-timing ECO that adds cells on the routed layout and routes their nets
-again, and a last step of threshold swaps timed one corner a session
-(`make top-eco`). On the routed top with the current AXI4-Lite slave (run
-top-route-7), that ECO (run top-eco-4) meets setup at every corner
-(+11.0 ps at SS, +126.6 ps at TT, +178.4 ps at FF) and hold in every mode
-and corner, and the clock items pass, port skew (48.7 ps at SS against
-50 ps) and clock slew (23.8 ps at TT) among them. Two items fail, each on
-the pending list: 2 pins over the 320 ps slew limit at SS (351.8 and
-345.8 ps, repeaters halfway along two 186 um scan links between
-partitions) and one M2 spacing marker between a net and a partition's
-obstruction at the west edge. Both need nets routed again, which the last
-step's swaps cannot do. The full sign-off of the ECO's layout before the
-last step gave SIGNOFF FAIL with 25 checks passing, DRC and LVS among them;
-the layout after it was signed off with every check but DRC, mutants,
-coverage, bench and RTL (unchanged by two threshold swaps), see run
-top-eco-4.
+rebuild-2).
 
-The top's layout that is handed off is still that of run top-eco-4: the
-flow of commit 234f798 made it, and commit 68d0c8b records it with its
-sign-off and hand-off. Since then the top's ECO has a repair for each of
-the two open items, not yet run on a routed top (run rebuild-2 tried each
-on a layout of its own, and the design review lists them as R54 and R55):
-a net whose driver the slew repair cannot size, such as a partition's
-scan_out pin, is driven through a buffer beside that pin and further
-buffers at most 80 um apart on a path around the partitions; and up to
-four more rewiring sessions route the nets of the router markers left.
-Until a top made with them is signed off, the layout of run top-eco-4 and
-its two pending rows stand. The build folder was empty at the start of run
-rebuild-2, which rebuilt the partition and stopped in the top's stages; a
-top from global route through its ECO and full sign-off takes about six
-hours on this machine.
+The top `dlfb_top` is not signed off, so the design is not. The top's
+layout that is handed off is that of run top-eco-4: the flow of commit
+234f798 made it, and commit 68d0c8b records it with its sign-off and
+hand-off. It meets setup at every corner (+11.0 ps at SS, +126.6 ps at TT,
++178.4 ps at FF) and hold in every mode and corner, and the clock items
+pass, port skew (48.7 ps at SS against 50 ps) and clock slew (23.8 ps at
+TT) among them. Two items fail, each on the pending list: 2 pins over the
+320 ps slew limit at SS (351.8 and 345.8 ps) and one M2 spacing marker
+between a net and a partition's obstruction at the west edge. Its full
+sign-off before the ECO's last step (two threshold swaps) gave SIGNOFF FAIL
+with 25 checks passing, DRC and LVS among them; after that step every check
+but DRC, mutants, coverage, bench and RTL was run. DRC has therefore not
+been run on the layout that is handed off, whose last step gave two cells
+another threshold flavor and so other implant layers.
+
+The top's ECO in the flow (`make top-eco`, whose behavior last changed at
+commit 341170b) has a repair for each of the two items, and neither has run
+on a routed top (run rebuild-2 tried each on a layout of its own; design
+review R54 and R55): a net whose driver the slew repair does not size, such
+as a partition's scan_out pin, is driven through a buffer beside that pin
+and further buffers at most 80 um apart on a path around the partitions;
+and up to four more rewiring sessions route the nets of the router markers
+left. A top made with them needs the partition's layout from the same build
+folder. From an empty one, the partition took 4.7 hours to its abstract in
+run rebuild-2, and the top 3.0 hours to its finished layout and 2.7 more
+through its ECO (runs top-route-7 and top-eco-4). On the machine of run
+rebuild-3 each of the partition's stages up to global route took 1.4 to
+1.7 times as long, and its detailed route about 20 minutes an iteration
+once few violations were left; that run stopped the route after 10 of its
+25 iterations, 3.3 hours in, since it could not finish within the session.
 
 The RTL was frozen at commit d82a46c, with one mapper lane per carrier and
 partitions of 126.576 x 160.380 um. The top's AXI4-Lite slave changed after
